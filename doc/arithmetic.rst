@@ -159,8 +159,10 @@ K takes six products and c nine:
 
 where Q_10 = Q_01 and so on. A singular pixel writes K = 0 and c = 0.
 
-C and Q are not saturated. They stay within 24 bits while M' is positive
-definite, and the reference model records any operand that does not. Sums of products are formed at full precision before the single
+C, t, u, r, R and Q are kept as their low 24 bits, read as signed numbers.
+They stay within that range while M' is positive definite. Rounding in H can
+leave M' slightly indefinite when LAMBDA is 0, and the result of such a pixel
+is then defined by this wrap. Sums of products are formed at full precision before the single
 shift, rounding or saturation that follows them. A singular pixel still takes
 its 112 products, and its intermediate values are undefined.
 

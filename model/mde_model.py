@@ -240,6 +240,12 @@ def symmetric(entries):
     return matrix
 
 
+def wrap24(value):
+    """Low 24 bits of value as a signed number, as the datapath registers keep them."""
+    value &= (1 << 24) - 1
+    return value - (1 << 24) if value >> 23 else value
+
+
 def solve_pixel(cal_words, tile, lambda_, n):
     """Build one pixel from calibration words 0..3, its tile word, LAMBDA and n.
 
@@ -293,12 +299,12 @@ def solve_pixel(cal_words, tile, lambda_, n):
 
     # cofactors and determinant
     C = [[0] * 3 for _ in range(3)]
-    C[0][0] = (mul(Mp[1][1], Mp[2][2], "M*M") - mul(Mp[1][2], Mp[1][2], "M*M")) >> 21
-    C[1][1] = (mul(Mp[0][0], Mp[2][2], "M*M") - mul(Mp[0][2], Mp[0][2], "M*M")) >> 21
-    C[2][2] = (mul(Mp[0][0], Mp[1][1], "M*M") - mul(Mp[0][1], Mp[0][1], "M*M")) >> 21
-    C[0][1] = (mul(Mp[0][2], Mp[1][2], "M*M") - mul(Mp[0][1], Mp[2][2], "M*M")) >> 21
-    C[0][2] = (mul(Mp[0][1], Mp[1][2], "M*M") - mul(Mp[0][2], Mp[1][1], "M*M")) >> 21
-    C[1][2] = (mul(Mp[0][1], Mp[0][2], "M*M") - mul(Mp[0][0], Mp[1][2], "M*M")) >> 21
+    C[0][0] = wrap24((mul(Mp[1][1], Mp[2][2], "M*M") - mul(Mp[1][2], Mp[1][2], "M*M")) >> 21)
+    C[1][1] = wrap24((mul(Mp[0][0], Mp[2][2], "M*M") - mul(Mp[0][2], Mp[0][2], "M*M")) >> 21)
+    C[2][2] = wrap24((mul(Mp[0][0], Mp[1][1], "M*M") - mul(Mp[0][1], Mp[0][1], "M*M")) >> 21)
+    C[0][1] = wrap24((mul(Mp[0][2], Mp[1][2], "M*M") - mul(Mp[0][1], Mp[2][2], "M*M")) >> 21)
+    C[0][2] = wrap24((mul(Mp[0][1], Mp[1][2], "M*M") - mul(Mp[0][2], Mp[1][1], "M*M")) >> 21)
+    C[1][2] = wrap24((mul(Mp[0][1], Mp[0][2], "M*M") - mul(Mp[0][0], Mp[1][2], "M*M")) >> 21)
     C[1][0], C[2][0], C[2][1] = C[0][1], C[0][2], C[1][2]
     D = (mul(Mp[0][0], C[0][0], "M*C") + mul(Mp[0][1], C[0][1], "M*C")
          + mul(Mp[0][2], C[0][2], "M*C"))
@@ -315,9 +321,9 @@ def solve_pixel(cal_words, tile, lambda_, n):
     r = SEED[index]
     trace.t_d, trace.dm, trace.seed = t_d, dm, r
     for _ in range(2):
-        t = mul(dm, r, "dm*r") >> 22
-        u = (1 << 23) - t
-        r = mul(r, u, "r*u") >> 22
+        t = wrap24(mul(dm, r, "dm*r") >> 22)
+        u = wrap24((1 << 23) - t)
+        r = wrap24(mul(r, u, "r*u") >> 22)
         trace.newton.append((t, u, r))
     R = r
     trace.R = R
@@ -325,7 +331,7 @@ def solve_pixel(cal_words, tile, lambda_, n):
     # scaled inverse
     Q = [[0] * 3 for _ in range(3)]
     for i, j in PAIRS:
-        Q[i][j] = mul(C[i][j], R, "C*R") >> 22
+        Q[i][j] = wrap24(mul(C[i][j], R, "C*R") >> 22)
         Q[j][i] = Q[i][j]
     trace.Q = Q
 
