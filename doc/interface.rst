@@ -329,8 +329,11 @@ The frame number restarts at 0. A ring reset has no effect on the port.
 =============
 
 ``arc_out_valid`` carries ``arc_in_valid`` four ``clk`` cycles later, in
-every cycle. ``arc_out_data`` carries ``arc_in_data`` four cycles later and
-is defined only in cycles in which ``arc_out_valid`` is high. The bus has no
+every cycle. ``arc_out_data`` carries ``arc_in_data`` of the cycles in which
+``arc_in_valid`` is high, four cycles later, and holds the last such word
+while ``arc_out_valid`` is low, because each 256-bit half of every stage is
+clocked only when its own copy of valid is high. Before the first valid word
+it is undefined. The bus has no
 back-pressure and no reset. Its stages flush within four cycles, so
 ``arc_out_valid`` is unknown only until four cycles after ``arc_in_valid`` is
 first driven.
@@ -501,22 +504,24 @@ Specification, section 7.
 8.4 Status snapshots
 --------------------
 
-The sticky bits and both counters are kept in the ring station. The core
-sends snapshots, each holding CAL_VALID and the events since the previous
-snapshot (malformed frames, drops and frames sent), and the station adds the
-events in as each snapshot arrives. While both domains are out of reset, an
-event is seen in a read at most 32 ``ring_clk`` cycles later, at the nominal
-clocks. FRAMES_OUT counts a frame when its pixel 1023 has been taken.
-FRAMES_DROPPED counts dropped count frames only.
+STATUS bits [7:0], FRAMES_OUT and FRAMES_DROPPED are kept in the core and
+read from the latest snapshot that the core has sent. While both domains are
+out of reset, a change in the core is seen in a read at most 32 ``ring_clk``
+cycles later, at the nominal clocks.
+Each read returns one whole snapshot, but reads of different registers may
+come from different snapshots. FRAMES_OUT counts a frame when its pixel 1023
+has been taken. FRAMES_DROPPED counts dropped count frames only.
 
-A write of 1 to a sticky bit clears it in the station at once. An event that
-arrives in the same cycle sets the bit again, so the event wins.
+A write of 1 to a sticky bit clears it in the core, where the clear is
+applied with the next handshake. A read may return the old bit until a
+snapshot taken after the clear has arrived. An event in the cycle in which
+the clear is applied, or later, sets the bit again, so the event wins.
 
-A core reset leaves the sticky bits and both counters as they are. Bit 8 reads
-1 and CAL_VALID reads 0 while the core is in reset, and CAL_VALID stays 0
-until calibration planes have been loaded again. A ring reset clears the
-sticky bits and both counters, and events that the core reports while the
-ring side is in reset are lost.
+A core reset clears the sticky bits, CAL_VALID and both counters in the core.
+Until the first snapshot after the reset arrives, a read returns the last
+snapshot from before it. Bit 8 reads 1 while the core is in reset. A ring
+reset sets the ring's copy to 0 until the next snapshot arrives, and a clear
+that had not reached the core may be lost.
 
 9 Slice Station Registers
 =========================
@@ -647,9 +652,12 @@ Write and crossing     A write to 0x02 to 0x05 changes only the ring register, a
 Two ring masters       Not supported.
 Commands to a station  Executed one at a time in ring order. WIN_ADDR and WIN_DATA
                        cannot change while a window command runs.
-Read and snapshot      A read returns the registers either before or after the
-                       snapshot that arrives in the same cycle is added in.
-Clear and event        The event wins, and the sticky bit stays set (section 8.4).
+Read and snapshot      A STATUS, FRAMES_OUT or FRAMES_DROPPED read returns the whole
+                       earlier or the whole later snapshot.
+Clear and snapshot     A write to STATUS changes no bit of the ring's copy. A snapshot
+                       that arrives with the write is stored as it is, and the clear
+                       acts in the core (section 8.4).
+Clear and event        The event wins, and the sticky bit stays set.
 Core and ring reset    In either order, or both at once, the engine starts as from
                        power-up once both have ended.
 =====================  =================================================================

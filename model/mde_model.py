@@ -481,7 +481,10 @@ class Engine:
 
     # control
     def reset(self):
-        # sticky bits and counters live in the ring station and survive a core reset
+        # status and counters are core state and restart with the core
+        self.status_bits = 0
+        self.frames_out = 0
+        self.frames_dropped = 0
         self.cal_valid = 0
         self.frame = None
         self.frame_number = 0
@@ -489,9 +492,6 @@ class Engine:
     def ring_reset(self):
         # the core takes a full copy of the defaults once the ring side is out of reset
         self.committed = DEFAULT_CONFIG
-        self.status_bits = 0
-        self.frames_out = 0
-        self.frames_dropped = 0
 
     def commit(self, config=None, **fields):
         base = config if config is not None else self.committed

@@ -3,19 +3,48 @@
 // =============================================================================
 
 module mde_arc_stage #(
-  parameter integer WIDTH = 256
+  parameter integer WIDTH       = 256,
+  parameter integer CARRY_VALID = 1
 ) (
   input                  clk,
+  input                  scan_en,
   input      [WIDTH-1:0] data_in,
   input                  valid_in,
   output reg [WIDTH-1:0] data_out,
-  output reg             valid_out
+  output                 valid_out
 );
 
+  // Data gate
+  wire data_clk;
+
+  mde_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (valid_in),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
   // No reset, because the bus belongs to its owner and flushes in four cycles
-  always @(posedge clk) begin
-    data_out  <= data_in;
-    valid_out <= valid_in;
+  always @(posedge data_clk) begin
+    data_out <= data_in;
   end
+
+  // Valid copy
+  generate
+    if (CARRY_VALID != 0) begin : g_valid
+      reg valid;
+
+      // Keep this flop, because the lo and hi copies are equal and synthesis
+      // would otherwise merge them, leaving one flop to drive both halves' gates.
+      (* keep *)
+      always @(posedge clk) begin
+        valid <= valid_in;
+      end
+
+      assign valid_out = valid;
+    end else begin : g_no_valid
+      assign valid_out = 1'b0;
+    end
+  endgenerate
 
 endmodule

@@ -25,9 +25,10 @@ module mde_core_link (
   // Status crossing
   output reg        status_req,
   input             status_ack,
-  output reg [3:0]  snapshot_events,
-  output reg [7:0]  snapshot_frames_out,
-  output reg [7:0]  snapshot_frames_dropped,
+  input      [3:0]  status_clear,
+  output reg [3:0]  snapshot_sticky,
+  output reg [15:0] snapshot_frames_out,
+  output reg [15:0] snapshot_frames_dropped,
   output reg [3:0]  snapshot_cal_valid,
 
   // Status sources
@@ -108,23 +109,42 @@ module mde_core_link (
   end
 
   // ===========================================================================
+  // Sticky bits and frame counters
+  // ===========================================================================
+
+  reg  [3:0]  sticky;
+  reg  [15:0] frames_out;
+  reg  [15:0] frames_dropped;
+
+  wire        clear_apply;
+  wire [3:0]  sticky_kept;
+
+  // The ring end holds status_clear from its acknowledge until the next request,
+  // so the bits are sampled once, in the cycle that the acknowledge is seen.
+  assign clear_apply = status_req & status_ack_seen & ring_running;
+  assign sticky_kept = clear_apply ? (sticky & ~status_clear) : sticky;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sticky         <= 4'h0;
+      frames_out     <= 16'd0;
+      frames_dropped <= 16'd0;
+    end else begin
+      sticky         <= sticky_kept | events;
+      frames_out     <= frames_out + {15'd0, frame_sent};
+      frames_dropped <= frames_dropped + {15'd0, frame_dropped};
+    end
+  end
+
+  // ===========================================================================
   // Status snapshot
   // ===========================================================================
 
-  reg  [3:0] pending_events;
-  reg  [7:0] pending_frames_out;
-  reg  [7:0] pending_frames_dropped;
+  wire snapshot_launch;
+  wire snapshot_clk;
 
-  wire       snapshot_launch;
-  wire       snapshot_clk;
-  wire [3:0] events_total;
-  wire [7:0] frames_out_total;
-  wire [7:0] frames_dropped_total;
-
-  assign snapshot_launch      = ~status_req & ~status_ack_seen & ring_running;
-  assign events_total         = pending_events | events;
-  assign frames_out_total     = pending_frames_out + {7'd0, frame_sent};
-  assign frames_dropped_total = pending_frames_dropped + {7'd0, frame_dropped};
+  // No launch in a core reset, because the ring may still take the last snapshot
+  assign snapshot_launch = rst_n & ~status_req & ~status_ack_seen & ring_running;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -138,19 +158,6 @@ module mde_core_link (
     end
   end
 
-  // Events seen while the ring is in reset are dropped with the ring registers
-  always @(posedge clk) begin
-    if (!rst_n | ~ring_running | snapshot_launch) begin
-      pending_events         <= 4'h0;
-      pending_frames_out     <= 8'd0;
-      pending_frames_dropped <= 8'd0;
-    end else begin
-      pending_events         <= events_total;
-      pending_frames_out     <= frames_out_total;
-      pending_frames_dropped <= frames_dropped_total;
-    end
-  end
-
   mde_clock_gate u_snapshot_gate (
     .clk       (clk),
     .enable    (snapshot_launch),
@@ -159,9 +166,9 @@ module mde_core_link (
   );
 
   always @(posedge snapshot_clk) begin
-    snapshot_events         <= events_total;
-    snapshot_frames_out     <= frames_out_total;
-    snapshot_frames_dropped <= frames_dropped_total;
+    snapshot_sticky         <= sticky;
+    snapshot_frames_out     <= frames_out;
+    snapshot_frames_dropped <= frames_dropped;
     snapshot_cal_valid      <= cal_valid;
   end
 

@@ -35,9 +35,10 @@ module mde_ring_station #(
   // Status crossing
   input             status_req,
   output reg        status_ack,
-  input      [3:0]  snapshot_events,
-  input      [7:0]  snapshot_frames_out,
-  input      [7:0]  snapshot_frames_dropped,
+  output reg [3:0]  status_clear,
+  input      [3:0]  snapshot_sticky,
+  input      [15:0] snapshot_frames_out,
+  input      [15:0] snapshot_frames_dropped,
   input      [3:0]  snapshot_cal_valid
 );
 
@@ -381,32 +382,59 @@ module mde_ring_station #(
   // Status crossing, ring end
   // ===========================================================================
 
+  reg  [3:0] clear_pending;
+
   wire       snapshot_take;
   wire [3:0] sticky_clear;
+  wire       snapshot_clk;
+  wire       clear_clk;
 
   assign snapshot_take = status_req_seen & ~status_ack & core_running;
   assign sticky_clear  = write_status ? payload[3:0] : 4'h0;
 
+  // Clears collect here and leave with the next acknowledge
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      status_ack     <= 1'b0;
+      status_ack    <= 1'b0;
+      clear_pending <= 4'h0;
+    end else begin
+      status_ack    <= status_req_seen & core_running;
+      clear_pending <= (snapshot_take ? 4'h0 : clear_pending) | sticky_clear;
+    end
+  end
+
+  mde_clock_gate u_snapshot_gate (
+    .clk       (ring_clk),
+    .enable    (snapshot_take | ~ring_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always @(posedge snapshot_clk) begin
+    if (!ring_rst_n) begin
       status_sticky  <= 4'h0;
       cal_valid_copy <= 4'h0;
       frames_out     <= 16'd0;
       frames_dropped <= 16'd0;
     end else begin
-      status_ack    <= status_req_seen & core_running;
-      status_sticky <= (status_sticky & ~sticky_clear) | (snapshot_take ? snapshot_events : 4'h0);
-      if (~core_running) begin
-        cal_valid_copy <= 4'h0;
-      end else if (snapshot_take) begin
-        cal_valid_copy <= snapshot_cal_valid;
-      end
-      if (snapshot_take) begin
-        frames_out     <= frames_out + {8'd0, snapshot_frames_out};
-        frames_dropped <= frames_dropped + {8'd0, snapshot_frames_dropped};
-      end
+      status_sticky  <= snapshot_sticky;
+      cal_valid_copy <= snapshot_cal_valid;
+      frames_out     <= snapshot_frames_out;
+      frames_dropped <= snapshot_frames_dropped;
     end
+  end
+
+  // status_clear changes only as the acknowledge rises and has no reset, so a
+  // ring reset cannot change it while the core samples it.
+  mde_clock_gate u_clear_gate (
+    .clk       (ring_clk),
+    .enable    (snapshot_take),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always @(posedge clear_clk) begin
+    status_clear <= clear_pending;
   end
 
 endmodule

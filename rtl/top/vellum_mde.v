@@ -72,13 +72,17 @@ module vellum_mde #(
   // Archive stages
   // ===========================================================================
 
+  // Each half clocks its data only when its own copy of valid is high, so
+  // arc_out_data holds its last word while arc_out_valid is low. The hi copy
+  // ends at stage 3, because only the lo copy drives arc_out_valid.
   wire [255:0] arc_low_data  [1:3];
   wire [255:0] arc_high_data [1:3];
   wire [3:1]   arc_low_valid;
   wire [3:1]   arc_high_valid;
-  wire         arc_high_valid_out;
+
   mde_arc_stage u_arc_lo_stage1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_in_data[255:0]),
     .valid_in  (arc_in_valid),
     .data_out  (arc_low_data[1]),
@@ -86,6 +90,7 @@ module vellum_mde #(
   );
   mde_arc_stage u_arc_lo_stage2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_low_data[1]),
     .valid_in  (arc_low_valid[1]),
     .data_out  (arc_low_data[2]),
@@ -93,6 +98,7 @@ module vellum_mde #(
   );
   mde_arc_stage u_arc_lo_stage3 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_low_data[2]),
     .valid_in  (arc_low_valid[2]),
     .data_out  (arc_low_data[3]),
@@ -100,6 +106,7 @@ module vellum_mde #(
   );
   mde_arc_stage u_arc_lo_stage4 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_low_data[3]),
     .valid_in  (arc_low_valid[3]),
     .data_out  (arc_out_data[255:0]),
@@ -107,6 +114,7 @@ module vellum_mde #(
   );
   mde_arc_stage u_arc_hi_stage1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_in_data[511:256]),
     .valid_in  (arc_in_valid),
     .data_out  (arc_high_data[1]),
@@ -114,6 +122,7 @@ module vellum_mde #(
   );
   mde_arc_stage u_arc_hi_stage2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_high_data[1]),
     .valid_in  (arc_high_valid[1]),
     .data_out  (arc_high_data[2]),
@@ -121,18 +130,23 @@ module vellum_mde #(
   );
   mde_arc_stage u_arc_hi_stage3 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_high_data[2]),
     .valid_in  (arc_high_valid[2]),
     .data_out  (arc_high_data[3]),
     .valid_out (arc_high_valid[3])
   );
-  mde_arc_stage u_arc_hi_stage4 (
+  mde_arc_stage #(
+    .CARRY_VALID (0)
+  ) u_arc_hi_stage4 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .data_in   (arc_high_data[3]),
     .valid_in  (arc_high_valid[3]),
     .data_out  (arc_out_data[511:256]),
-    .valid_out (arc_high_valid_out)
+    .valid_out ()
   );
+
   // ===========================================================================
   // Configuration and status crossings
   // ===========================================================================
@@ -149,9 +163,10 @@ module vellum_mde #(
   wire [15:0] config_threshold;
   wire        status_req;
   wire        status_ack;
-  wire [3:0]  snapshot_events;
-  wire [7:0]  snapshot_frames_out;
-  wire [7:0]  snapshot_frames_dropped;
+  wire [3:0]  status_clear;
+  wire [3:0]  snapshot_sticky;
+  wire [15:0] snapshot_frames_out;
+  wire [15:0] snapshot_frames_dropped;
   wire [3:0]  snapshot_cal_valid;
 
   wire [15:0] ring_hop_data  [0:3];
@@ -182,7 +197,8 @@ module vellum_mde #(
     .committed_threshold     (committed_threshold),
     .status_req              (status_req),
     .status_ack              (status_ack),
-    .snapshot_events         (snapshot_events),
+    .status_clear            (status_clear),
+    .snapshot_sticky         (snapshot_sticky),
     .snapshot_frames_out     (snapshot_frames_out),
     .snapshot_frames_dropped (snapshot_frames_dropped),
     .snapshot_cal_valid      (snapshot_cal_valid)
@@ -213,7 +229,8 @@ module vellum_mde #(
     .config_threshold        (config_threshold),
     .status_req              (status_req),
     .status_ack              (status_ack),
-    .snapshot_events         (snapshot_events),
+    .status_clear            (status_clear),
+    .snapshot_sticky         (snapshot_sticky),
     .snapshot_frames_out     (snapshot_frames_out),
     .snapshot_frames_dropped (snapshot_frames_dropped),
     .snapshot_cal_valid      (snapshot_cal_valid),

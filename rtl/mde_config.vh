@@ -1,0 +1,10 @@
+// =============================================================================
+// mde_config.vh  Engine sizing
+// =============================================================================
+
+`ifndef MDE_CONFIG_VH
+`define MDE_CONFIG_VH
+
+`define MDE_SOLVER_MULTIPLIERS 5
+
+`endif
