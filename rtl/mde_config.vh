@@ -5,6 +5,6 @@
 `ifndef MDE_CONFIG_VH
 `define MDE_CONFIG_VH
 
-`define MDE_SOLVER_MULTIPLIERS 5
+`define MDE_SOLVER_MULTIPLIERS 6
 
 `endif
