@@ -117,7 +117,7 @@ Mode           scan_mode   scan_en    Behaviour
 Functional     0           0          Normal operation
 Shift          1           1          Chains shift at up to 100 MHz on both clocks
 Capture        1           0          Functional capture, resets from the ports,
-                                      clock gates on their enables
+                                      slice gates open
 =============  ==========  =========  ============================================
 
 The chain lengths are set by scan insertion and are listed in the run

@@ -404,7 +404,8 @@ section 6.
 In ``scan_mode`` the resets are taken from the ports. ``scan_en`` selects
 shift. Clock gates are ICG cells behind the wrapper ``mde_clock_gate``, with
 their test enable driven by ``scan_en``, so every gated clock runs during
-shift and follows its functional enable in capture.
+shift. In capture, the gates of the slices are held open by ``scan_mode``
+and those of the top follow their functional enables.
 
 10 Test Plan
 ============

@@ -44,3 +44,34 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after synthesis; the RTL declares the ports only"
+
+# ------------------------------------------------------------------------------
+# Port budgets (one set for all four placements; derived in doc/floorplan.rst)
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name = ["pix_*", "res_*", "seq_*", "bnd_sp_*", "bnd_ch_*", "rst_n"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+input_ns = [0.0, 2.1]
+output_ns = [0.0, 2.1]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

@@ -7,8 +7,8 @@ module mde_sram_256x64 (
   input          enable,
   input          write,
   input  [7:0]   address,
-  input  [63:0] write_data,
-  output [63:0] read_data
+  input  [63:0]  write_data,
+  output [63:0]  read_data
 );
 
   fakeram_256x64 u_macro (

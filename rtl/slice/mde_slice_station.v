@@ -102,7 +102,6 @@ module mde_slice_station (
   wire [9:0]  hop;
   wire        command;
   wire        local_command;
-  wire        data_address;
   wire        window_command;
 
   assign ring_in_ready  = ~ring_rst & (state == STATE_COLLECT);
@@ -111,7 +110,6 @@ module mde_slice_station (
   assign hop            = header[13:4];
   assign command        = (op == OP_WRITE) | (op == OP_READ);
   assign local_command  = command & (hop == 10'd0);
-  assign data_address   = (address >= ADDR_DATA) & (address < ADDR_COMMAND);
   assign window_command = local_command & (op == OP_WRITE) & (address == ADDR_COMMAND)
                         & ((payload == 16'd1) | (payload == 16'd2));
 

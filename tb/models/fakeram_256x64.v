@@ -4,11 +4,11 @@
 
 module fakeram_256x64 (
   output reg [63:0] rd_out,
-  input      [7:0]   addr_in,
-  input              we_in,
+  input      [7:0]  addr_in,
+  input             we_in,
   input      [63:0] wd_in,
-  input              clk,
-  input              ce_in
+  input             clk,
+  input             ce_in
 );
 
   reg [63:0] mem [0:255];
