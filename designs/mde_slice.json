@@ -71,7 +71,8 @@
       "+test=config_change",
       "+test=malformed_edge",
       "+test=archive",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan_reset"
     ],
     "files": [
       "rtl/top/mde_arc_stage.v",

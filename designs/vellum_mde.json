@@ -82,7 +82,8 @@
       "+test=config_change",
       "+test=malformed_edge",
       "+test=archive",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan_reset"
     ],
     "files": [
       "tb/vellum_mde_tb.sv"

@@ -236,7 +236,8 @@ module vellum_mde_tb;
     end else begin
       core_high_edges++;
     end
-    if (core_low_edges >= 6 && core_high_edges <= 2) begin
+    // In scan_mode the reset bypasses the synchronizer and ends sooner.
+    if (core_low_edges >= 6 && core_high_edges <= (scan_mode ? 0 : 2)) begin
       if (s_axis_det_tready !== 1'b0) error("s_axis_det_tready is not low in a core reset");
       if (m_axis_map_tvalid !== 1'b0) error("m_axis_map_tvalid is not low in a core reset");
     end
@@ -250,7 +251,7 @@ module vellum_mde_tb;
     end else begin
       ring_high_edges++;
     end
-    if (ring_low_edges >= 6 && ring_high_edges <= 2) begin
+    if (ring_low_edges >= 6 && ring_high_edges <= (scan_mode ? 0 : 2)) begin
       if (ring_in_ready !== 1'b0) error("ring_in_ready is not low in a ring reset");
       if (ring_out_valid !== 1'b0) error("ring_out_valid is not low in a ring reset");
     end
@@ -1932,6 +1933,55 @@ module vellum_mde_tb;
   end
 
   // ===========================================================================
+  // test=scan_reset
+  // ===========================================================================
+
+  // In scan_mode each reset is taken from its port past the synchronizer, so
+  // both resets must still act and release with the clocks running.
+  initial begin : scan_reset_run
+    if (selected("scan_reset")) begin
+      watchdog_ns = 1.0e5;
+      load_case("workload");
+      power_up();
+      apply_config(1);
+      scan_mode = 1'b1;
+      wait_cycles(20);
+      if (s_axis_det_tready !== 1'b1) error("s_axis_det_tready low on an idle engine in scan_mode");
+      if (ring_in_ready !== 1'b1) error("ring_in_ready low on an idle ring in scan_mode");
+      fork
+        apply_reset(1'b1, 1'b1);
+        begin
+          wait (rst_n === 1'b0);
+          repeat (4) @(posedge clk);
+          @(negedge clk);
+          if (s_axis_det_tready !== 1'b0) error("s_axis_det_tready high four clk edges into a core reset in scan_mode");
+        end
+        begin
+          wait (ring_rst_n === 1'b0);
+          repeat (4) @(posedge ring_clk);
+          @(negedge ring_clk);
+          if (ring_in_ready !== 1'b0) error("ring_in_ready high four ring_clk edges into a ring reset in scan_mode");
+        end
+      join
+      wait_cycles(100);
+      if (s_axis_det_tready !== 1'b1) error("s_axis_det_tready still low after a core reset in scan_mode");
+      if (ring_in_ready !== 1'b1) error("ring_in_ready still low after a ring reset in scan_mode");
+      scan_mode = 1'b0;
+      wait_cycles(20);
+
+      // functional again after both resets
+      apply_reset(1'b1, 1'b1);
+      after_both_resets("after scan_mode");
+      apply_config(1);
+      send_planes();
+      send_frame(1, 0);
+      expect_frames(1, 0, 1);
+      wait_outputs("frame after scan_mode");
+      finish_run();
+    end
+  end
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
@@ -1946,7 +1996,7 @@ module vellum_mde_tb;
     test_name = name;
     case (name)
       "workload", "cal_behind", "backpressure", "core_reset", "ring_reset", "both_resets", "reset_crossing",
-      "config_change", "malformed_edge", "archive", "registers": ;
+      "config_change", "malformed_edge", "archive", "registers", "scan_reset": ;
       default: begin
         error({"unknown test ", name});
         finish_run();

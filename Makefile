@@ -1,0 +1,218 @@
+# ==============================================================================
+# Makefile                Vellum-MDE build, flow and checks
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD        ?= build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD     := openroad -exit -no_init -threads 4
+PYTHON       := python3
+
+SLICE        := $(BUILD)/mde_slice
+TOP          := $(BUILD)/vellum_mde
+SLICE_DESIGN ?= designs/mde_slice.json
+TOP_DESIGN   ?= designs/vellum_mde.json
+
+# ==============================================================================
+# Flow settings
+# ==============================================================================
+
+VT_LIST      := LVT RVT
+CORNERS      := WC
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+SRAM_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIBS    := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+SLICE_VIEWS  := $(SLICE)/views
+
+# Fields of a design file: files, include folders and defines
+design_field = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
+
+STAGE_ENV    := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" CORNERS="$(CORNERS)" \
+                QT_QPA_PLATFORM=offscreen
+SLICE_ENV    := $(STAGE_ENV) LEVEL=mde_slice LEVEL_DIR=$(SLICE) SDC_FILE=constraints/mde_slice.sdc \
+                ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 SCAN_CHAINS="clk {0 1 2} ring_clk 3" \
+                MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS="$(SRAM_LIBS)"
+TOP_ENV      := $(STAGE_ENV) LEVEL=vellum_mde LEVEL_DIR=$(TOP) SDC_FILE=constraints/vellum_mde.sdc \
+                ROUTING_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 SCAN_CHAINS="clk {16 17 18} ring_clk 19" \
+                ASYNC_INPUTS="rst_n ring_rst_n" \
+                MACRO_LEFS="$(SLICE_VIEWS)/mde_slice.lef" MACRO_LIBS="$(SLICE_VIEWS)/mde_slice_CORNER.lib"
+
+# An OpenROAD stage: script, log name, level environment. A constraint that
+# matches nothing stops the stage too.
+define run_stage
+	mkdir -p $(dir $(2))
+	$(3) $(OPENROAD) $(1) 2>&1 | tee $(2)
+	! grep -E '^\[(ERROR|CRITICAL)|^\[WARNING STA-[0-9]+\] .*not found' $(2)
+endef
+
+.PHONY: all help
+all: slice-groute top-groute
+
+help:
+	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-groute slice-views"
+	@echo "top-synth top-floorplan top-pdn top-place top-groute"
+	@echo "check-floorplan early ci-flow clean-flow"
+
+# ==============================================================================
+# Slice
+# ==============================================================================
+
+SLICE_FILES := $(call design_field,$(SLICE_DESIGN),files)
+
+$(SLICE)/1_synth.v: $(SLICE_DESIGN) $(SLICE_FILES) flow/mde_slice/config.mk
+	test -n "$(SLICE_FILES)" || { echo "$(SLICE_DESIGN) lists no files"; exit 1; }
+	rm -rf $(SLICE)/orfs && mkdir -p $(SLICE)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/mde_slice/config.mk PROJECT_DIR=$(CURDIR) \
+	    WORK_HOME=$(abspath $(SLICE))/orfs NUM_CORES=4 \
+	    VERILOG_FILES="$(abspath $(SLICE_FILES))" \
+	    VERILOG_INCLUDE_DIRS="$(abspath $(call design_field,$(SLICE_DESIGN),inc))" \
+	    VERILOG_DEFINES="$(addprefix -D,$(call design_field,$(SLICE_DESIGN),defines))" \
+	    DONT_USE_CELLS="$(DONT_USE)" synth 2>&1 | tee $(SLICE)/1_synth.log
+	cp $(SLICE)/orfs/results/asap7/mde_slice/base/1_2_yosys.v $@
+	cp $(SLICE)/orfs/reports/asap7/mde_slice/base/synth_stat.txt $(SLICE)/1_synth_stat.txt
+
+$(SLICE)/2_1_floorplan.odb: $(SLICE)/1_synth.v flow/mde_slice/floorplan.tcl flow/scripts/load.tcl
+	$(call run_stage,flow/mde_slice/floorplan.tcl,$(SLICE)/2_1_floorplan.log,$(SLICE_ENV) NETLIST=$<)
+
+$(SLICE)/2_3_pdn.odb: $(SLICE)/2_1_floorplan.odb flow/mde_slice/pdn.tcl
+	$(call run_stage,flow/mde_slice/pdn.tcl,$(SLICE)/2_3_pdn.log,$(SLICE_ENV))
+
+$(SLICE)/3_1_scan.odb: $(SLICE)/2_3_pdn.odb flow/scripts/scan.tcl
+	$(call run_stage,flow/scripts/scan.tcl,$(SLICE)/3_1_scan.log,$(SLICE_ENV))
+
+$(SLICE)/3_3_place.odb: $(SLICE)/3_1_scan.odb flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/fence_ports.tcl constraints/mde_slice.sdc
+	$(call run_stage,flow/scripts/place.tcl,$(SLICE)/3_3_place.log,$(SLICE_ENV) DENSITY=0.60)
+
+$(SLICE)/5_1_groute.odb: $(SLICE)/3_3_place.odb flow/scripts/groute.tcl
+	$(call run_stage,flow/scripts/groute.tcl,$(SLICE)/5_1_groute.log,$(SLICE_ENV))
+	sed -n '/Final congestion report/,/^Total/p' $(SLICE)/5_1_groute.log > $(SLICE)/5_1_congestion.txt
+
+$(SLICE_VIEWS)/mde_slice.lef: $(SLICE)/3_3_place.odb flow/scripts/abstract.tcl
+	$(call run_stage,flow/scripts/abstract.tcl,$(SLICE)/views_lef.log,$(SLICE_ENV) VIEWS=$(SLICE_VIEWS))
+
+$(SLICE_VIEWS)/mde_slice_%.lib: $(SLICE)/3_3_place.odb flow/scripts/timing_model.tcl constraints/mde_slice.sdc
+	$(call run_stage,flow/scripts/timing_model.tcl,$(SLICE)/views_$*.log,$(SLICE_ENV) CORNERS=$* VIEWS=$(SLICE_VIEWS) BLOCK_VIEW=1)
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-groute slice-views
+slice-synth:     $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_1_floorplan.odb
+slice-pdn:       $(SLICE)/2_3_pdn.odb
+slice-scan:      $(SLICE)/3_1_scan.odb
+slice-place:     $(SLICE)/3_3_place.odb
+slice-groute:    $(SLICE)/5_1_groute.odb
+slice-views:     $(SLICE_VIEWS)/mde_slice.lef $(SLICE_VIEWS)/mde_slice_WC.lib $(SLICE_VIEWS)/mde_slice_BC.lib
+
+# ==============================================================================
+# Block
+# ==============================================================================
+
+# The slice enters the block as a hardened macro, so its own sources stay out.
+TOP_FILES := $(filter-out %/slice/%,$(call design_field,$(TOP_DESIGN),files))
+
+$(TOP)/1_synth.v: $(TOP_DESIGN) $(TOP_FILES) flow/vellum_mde/config.mk \
+                  $(SLICE_VIEWS)/mde_slice.lef $(SLICE_VIEWS)/mde_slice_WC.lib
+	test -n "$(TOP_FILES)" || { echo "$(TOP_DESIGN) lists no files"; exit 1; }
+	rm -rf $(TOP)/orfs && mkdir -p $(TOP)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/vellum_mde/config.mk PROJECT_DIR=$(CURDIR) \
+	    SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+	    WORK_HOME=$(abspath $(TOP))/orfs NUM_CORES=4 \
+	    VERILOG_FILES="$(abspath $(TOP_FILES))" \
+	    VERILOG_INCLUDE_DIRS="$(abspath $(call design_field,$(TOP_DESIGN),inc))" \
+	    VERILOG_DEFINES="$(addprefix -D,$(call design_field,$(TOP_DESIGN),defines))" \
+	    DONT_USE_CELLS="$(DONT_USE)" synth 2>&1 | tee $(TOP)/1_synth.log
+	cp $(TOP)/orfs/results/asap7/vellum_mde/base/1_2_yosys.v $@
+	cp $(TOP)/orfs/reports/asap7/vellum_mde/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/vellum_mde/floorplan.tcl flow/scripts/load.tcl
+	$(call run_stage,flow/vellum_mde/floorplan.tcl,$(TOP)/2_1_floorplan.log,$(TOP_ENV) NETLIST=$<)
+
+$(TOP)/2_3_pdn.odb: $(TOP)/2_1_floorplan.odb flow/vellum_mde/pdn.tcl
+	$(call run_stage,flow/vellum_mde/pdn.tcl,$(TOP)/2_3_pdn.log,$(TOP_ENV))
+
+$(TOP)/3_1_scan.odb: $(TOP)/2_3_pdn.odb flow/scripts/scan.tcl
+	$(call run_stage,flow/scripts/scan.tcl,$(TOP)/3_1_scan.log,$(TOP_ENV))
+
+$(TOP)/3_3_place.odb: $(TOP)/3_1_scan.odb flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/fence_ports.tcl constraints/vellum_mde.sdc
+	$(call run_stage,flow/scripts/place.tcl,$(TOP)/3_3_place.log,$(TOP_ENV) DENSITY=0.50)
+
+$(TOP)/5_1_groute.odb: $(TOP)/3_3_place.odb flow/scripts/groute.tcl
+	$(call run_stage,flow/scripts/groute.tcl,$(TOP)/5_1_groute.log,$(TOP_ENV))
+	sed -n '/Final congestion report/,/^Total/p' $(TOP)/5_1_groute.log > $(TOP)/5_1_congestion.txt
+
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-groute
+top-synth:     $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-pdn:       $(TOP)/2_3_pdn.odb
+top-scan:      $(TOP)/3_1_scan.odb
+top-place:     $(TOP)/3_3_place.odb
+top-groute:    $(TOP)/5_1_groute.odb
+
+# ==============================================================================
+# Later stages
+# ==============================================================================
+
+.PHONY: slice-cts slice-route top-cts top-route
+slice-cts slice-route top-cts top-route:
+	@echo "$@: not implemented"
+	@exit 1
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top early early-slice early-top ci-flow
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE)/3_3_place.odb
+	$(SLICE_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/check_floorplan.log
+
+check-floorplan-top: $(TOP)/3_3_place.odb
+	$(TOP_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check_floorplan.log
+
+early: early-slice early-top
+
+early-slice: $(SLICE)/3_3_place.odb
+	signoff run signoff/mde_slice.toml --early $<
+
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/vellum_mde.toml --early $<
+
+ci-flow: slice-place check-floorplan-slice early-slice early-top
+
+# ==============================================================================
+# Simulation and models
+# ==============================================================================
+
+.PHONY: model-check cases schedule bench function ci
+model-check:
+	$(PYTHON) model/check_model.py
+
+# The committed vectors must equal what the model writes now.
+cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+schedule:
+	$(PYTHON) model/schedule_sim.py
+
+bench:
+	signoff run signoff/vellum_mde.toml --only bench -j 4 --out $(BUILD)/signoff/bench
+
+function:
+	signoff run signoff/vellum_mde.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function
+
+ci: model-check cases schedule function ci-flow
+
+# ==============================================================================
+# Housekeeping
+# ==============================================================================
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(SLICE) $(TOP)
