@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. README.rst  Table of runs
+.. ===========================================================================
+
+=======================
+Vellum-MDE Run Records
+=======================
+
+1 Table of Runs
+===============
+
+Each row is one run of the flow on the whole RTL. Setup figures are at the
+slow corner with ideal clocks. A dash marks a figure that the stage does not
+give.
+
+=====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
+Level  Stage        Outline um  WNS (ps)      TNS (ns)    Hold    Overflow  DRC    Area (um2)   Record
+=====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
+slice  synthesis    -           -             -           -       -         -      20,888       synth_multipliers.rst
+slice  placement    218 x 194   -396.7        -563.8      -       -         -      22,653       slice_place.rst
+=====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
+
+The bench and mutant runs are recorded in mutants.rst. Hold, global route,
+detailed route and DRC figures are not measured yet.

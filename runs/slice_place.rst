@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. slice_place.rst  First placement of the whole slice
+.. ===========================================================================
+
+=============================
+First Placement of the Slice
+=============================
+
+1 Run
+=====
+
+``make slice-place`` on the complete slice RTL with ``SOLVER_MULTIPLIERS`` = 6,
+at the slow corner (WC Liberty, LVT and RVT), with scan flops swapped and
+stitched, 25 ps uncertainty and 5% derates, ideal clocks and placement
+parasitics. The outline was first drawn for the planned 171 x 155 um and was
+changed for this run to 218 x 194.4 um, sized from the synthesized area
+(20,888 um2 with SRAMs) plus 20% for scan, tree and repair at 54%, in the
+proportions that give a block of 1.2:1 with a 42 um spine and a 10 um channel.
+
+2 Results
+=========
+
+The figures below are the tool's own lines from the run.
+
+=====================================  ==============================
+Item                                   Figure
+=====================================  ==============================
+Core area                              42,261 um2
+Instances at floorplan                 77,212
+Effective utilization at floorplan     50.4%
+Cells after placement and repair       79,979, with 2,402 taps
+Design area after repair               22,653 um2 (54%)
+Worst setup slack (SS)                 -396.7 ps
+Total negative slack                   -563,816 ps
+Setup violations before repair         4,951 endpoints
+=====================================  ==============================
+
+The 60 worst endpoints lie in the build unit, 44 of them on its H and g
+accumulators (``u_build.sum``) and five on its rounding register
+(``u_build.round_biased``). The worst path, shortened:
+
+.. code-block:: text
+
+   Startpoint: u_build.phase_hot[18]$_SDFFE_PP0P_
+   Endpoint:   u_build.round_biased[48]$_DFF_P_
+     138.5  138.5 ^ u_build.phase_hot[18]/QN (SDFHx1_ASAP7_75t_L)
+     100.4  238.9 ^ _065040_/Y (BUFx2_ASAP7_75t_L)     fanout 10
+     ...    507.6   five levels of operand select
+     ...   1227.0   20-level carry chain of the rounding add
+                    -396.7   slack (VIOLATED)
+
+Before repair, the worst path ran from ``u_build.busy`` through a chain of 13
+fanout buffers into the SRAM address muxes (-954 ps at global placement),
+which repair removed.
+
+3 Diagnosis and Fix
+===================
+
+The build unit selects a schedule slot's operands and adds in the same cycle.
+The select is driven by one-hot phase flops through a buffer tree, and the
+following adders (the 52-bit rounding add and the H/g accumulators with their
+bin shift) take the rest of the period and more. The fix is in the RTL:
+register the selected operands and the shifted addends one cycle ahead of the
+adders, and split the widest adds, with the schedule's post-processing
+latencies moved to match in ``mde_build`` and ``model/schedule_sim.py``.
+That change has not yet been placed; the slice stays listed in
+``signoff/pending``.
+
+4 Not Run
+=========
+
+Clock tree, routing, the abstract of this slice and the block placement with
+it were not run on this RTL.
