@@ -134,3 +134,24 @@ No.  Failing case                                  Severity  Fix, or reason for 
      model with the same rule agrees with the
      RTL, so tests pass.
 ===  ============================================  ========  ========================================  ==================================
+
+4 Changes During Design
+=======================
+
+The changes below departed from the plan while the RTL was written. Each was
+checked against the same cases as the plan.
+
+===  ============================================  ========  ========================================  ==================================
+No.  Failing case                                  Severity  Fix, or reason for none                   Covered by
+===  ============================================  ========  ========================================  ==================================
+15   Reading the first window rows of the next     high      The sweep unit captures those values as   ``test=workload`` at M = 6, slice
+     half-sweep in free memory slots fails at                they are written, in a buffer of 15 to    runs at M = 5 to 8 against the model
+     M = 8. The memory being written has only 16             18 entries of 63 bits (by M), so no
+     free slots a half-sweep, and at the boundary            memory takes a second access.
+     15 to 17 values are needed without a stall.
+16   With fewer multipliers the slice grows. At    medium    ``SOLVER_MULTIPLIERS`` is 6, the value    Slice synthesis at M = 5 to 8
+     M = 5 the schedule period is 23 cycles, and             nearest the planned size. The slice is    (run record of the slice size)
+     the operand selectors grow more than the                about three times its plan, which the
+     multiplier saved: 79,131 cells against                  outline follows.
+     76,308 at M = 6.
+===  ============================================  ========  ========================================  ==================================
