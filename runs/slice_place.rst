@@ -66,8 +66,29 @@ latencies moved to match in ``mde_build`` and ``model/schedule_sim.py``.
 That change has not yet been placed; the slice stays listed in
 ``signoff/pending``.
 
-4 Not Run
+4 First Global Route
+====================
+
+``make slice-groute`` on a second placement of the same outline (worst slack
+-307.6 ps, after a resynthesis that took in small wrapper edits) routed M2 to
+M6 with a 0.25 adjustment. The first pass left overflow, and the router
+started its extra iterations:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 24/50
+
+The run was stopped after 24 of 50 extra iterations (about 20 minutes),
+because it was not converging. Average use was 25 to 32% a layer, so the
+overflow is local. It is most likely at the mouths of the SRAM pin gaps,
+which is the escape that the plan's first finding puts on M6. The congestion
+map of this run was not written, and the SRAM pin escape is not proved on
+the real slice. The next run needs the overflow report
+(``5_1_overflow.rpt``) and the congestion picture before any change.
+
+5 Not Run
 =========
 
-Clock tree, routing, the abstract of this slice and the block placement with
-it were not run on this RTL.
+Clock tree, detailed routing, the abstract of this slice and the block
+placement with it were not run on this RTL.
