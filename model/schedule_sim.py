@@ -40,9 +40,9 @@ def chain_ready(k, offset, design_latency, ii):
         return ii + design_latency + 7
     if k < 15:
         pair = k - 12
-        return max(offset[2 * pair], offset[2 * pair + 1]) + design_latency + 2
+        return max(offset[2 * pair], offset[2 * pair + 1]) + design_latency + 3
     if k == 15:
-        return max(offset[12:15]) + design_latency + 4
+        return max(offset[12:15]) + design_latency + 5
     if k < 19:
         return offset[k - 1] + design_latency + 2
     if k < 25:
@@ -92,16 +92,16 @@ def timeline(lanes, design_latency):
     t["p1"] = ii + lat + 4
     t["p2"] = t["p1"] + 1
     t["p3"] = t["p1"] + 2
-    t["cofactor"] = [max(arrive[2 * p], arrive[2 * p + 1]) for p in range(6)]
-    t["det"] = max(arrive[12:15])
+    t["cofactor"] = [max(arrive[2 * p], arrive[2 * p + 1]) + 1 for p in range(6)]
+    t["det"] = max(arrive[12:15]) + 1
     t["d1"] = t["det"] + 1
     t["d2"] = t["det"] + 2
     t["newton"] = [arrive[15 + s] for s in range(4)]
     t["inverse"] = [arrive[19 + m] for m in range(6)]
     t["k"] = [arrive[25 + m] for m in range(6)]
-    t["c"] = [max(arrive[31 + 3 * i:34 + 3 * i]) for i in range(3)]
+    t["c"] = [max(arrive[31 + 3 * i:34 + 3 * i]) + 1 for i in range(3)]
     t["round"] = max(t["k"] + t["c"]) + 1
-    write = t["round"] + 10
+    write = t["round"] + 11
     if write % ii == 0:
         write += 1
     t["write"] = write

@@ -82,6 +82,27 @@ module mde_build #(
     end
   endfunction
 
+  // Kogge-Stone sum with carry out in bit 64. The wide sums of the build use
+  // it because the default adder mapping ripples and misses the clock above
+  // about 16 bits. Unused upper bits are removed by synthesis.
+  function [64:0] add_fast;
+    input [63:0] first;
+    input [63:0] second;
+    input        carry_in;
+    reg   [63:0] make;
+    reg   [63:0] pass;
+    integer      span;
+    begin
+      make = (first & second) | ((first ^ second) & {63'b0, carry_in});
+      pass = first ^ second;
+      for (span = 1; span < 64; span = span * 2) begin
+        make = make | (pass & (make << span));
+        pass = pass & ((pass << span) | ~({64{1'b1}} << span));
+      end
+      add_fast = {make[63], first ^ second ^ {make[62:0], carry_in}};
+    end
+  endfunction
+
   // Plan fields: chain product k at bit 16k (offset 12 bits, lane 4 bits),
   // data term q at bit 640 + 16q, owner of slot (phase * LANES + lane) plus
   // one at bit 1792 + 8 * slot (data terms 0..71, chain products from 72).
@@ -106,9 +127,9 @@ module mde_build #(
           ready = PERIOD + MULT_LATENCY + 7;
         end else if (product < 15) begin
           pair = product - 12;
-          ready = later(plan[32*pair +: 12], plan[32*pair + 16 +: 12]) + MULT_LATENCY + 2;
+          ready = later(plan[32*pair +: 12], plan[32*pair + 16 +: 12]) + MULT_LATENCY + 3;
         end else if (product == 15) begin
-          ready = later(later(plan[192 +: 12], plan[208 +: 12]), plan[224 +: 12]) + MULT_LATENCY + 4;
+          ready = later(later(plan[192 +: 12], plan[208 +: 12]), plan[224 +: 12]) + MULT_LATENCY + 5;
         end else if (product < 19) begin
           ready = plan[16*(product - 1) +: 12] + MULT_LATENCY + 2;
         end else if (product < 25) begin
@@ -197,14 +218,14 @@ module mde_build #(
   localparam integer NORMAL_TIME      = PERIOD + MULT_LATENCY + 4;
   localparam integer SCALED_TIME      = NORMAL_TIME + 1;
   localparam integer GRADIENT_TIME    = NORMAL_TIME + 2;
-  localparam integer DETERMINANT_TIME = later(later(arrival(12), arrival(13)), arrival(14));
+  localparam integer DETERMINANT_TIME = later(later(arrival(12), arrival(13)), arrival(14)) + 1;
   localparam integer LENGTH_TIME      = DETERMINANT_TIME + 1;
   localparam integer MANTISSA_TIME    = DETERMINANT_TIME + 2;
 
   function integer solution_time;
     input integer entry;
     begin
-      solution_time = later(later(arrival(31 + 3*entry), arrival(32 + 3*entry)), arrival(33 + 3*entry));
+      solution_time = later(later(arrival(31 + 3*entry), arrival(32 + 3*entry)), arrival(33 + 3*entry)) + 1;
     end
   endfunction
 
@@ -223,7 +244,7 @@ module mde_build #(
   endfunction
 
   localparam integer ROUND_TIME  = last_output(0) + 1;
-  localparam integer WRITE_EARLY = ROUND_TIME + 10;
+  localparam integer WRITE_EARLY = ROUND_TIME + 11;
   localparam integer WRITE_TIME  = (WRITE_EARLY % PERIOD == 0) ? WRITE_EARLY + 1 : WRITE_EARLY;
   localparam integer WRITE_STAGE = (WRITE_TIME - 1) / PERIOD;
 
@@ -258,7 +279,7 @@ module mde_build #(
     input integer value;
     begin
       if (value < 6)
-        held_time = later(arrival(2*value), arrival(2*value + 1));
+        held_time = later(arrival(2*value), arrival(2*value + 1)) + 1;
       else if (value < 9)
         held_time = GRADIENT_TIME;
       else if (value < 11)
@@ -359,8 +380,21 @@ module mde_build #(
   reg  [PERIOD-1:0] phase_hot;
   reg  [8:0]        period_count;
   reg  [15:0]       lambda_value;
+  reg               running;
 
-  wire [PERIOD-1:0] at = phase_hot & {PERIOD{busy}};
+  wire [PERIOD-1:0] at = phase_hot & {PERIOD{running}};
+
+  // The phase logic reads its own copy of busy, which keeps the load on the
+  // busy port light because the slice memories are addressed from it.
+  (* keep *)
+  always @(posedge clk) begin
+    if (rst)
+      running <= 1'b0;
+    else if (start)
+      running <= 1'b1;
+    else if (running & done)
+      running <= 1'b0;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -371,7 +405,7 @@ module mde_build #(
       busy <= 1'b1;
       phase_hot <= {{(PERIOD-1){1'b0}}, 1'b1};
       period_count <= 9'd0;
-    end else if (busy) begin
+    end else if (running) begin
       phase_hot <= {phase_hot[PERIOD-2:0], phase_hot[PERIOD-1]};
       if (phase_hot[PERIOD-1])
         period_count <= period_count + 9'd1;
@@ -383,6 +417,41 @@ module mde_build #(
   always @(posedge clk)
     if (start)
       lambda_value <= lambda;
+
+  // ---------------------------------------------------------------------------
+  // Phase copies
+  // ---------------------------------------------------------------------------
+
+  // Every operand select, accumulator, sum of products and the rounder reads
+  // its own copy of the gated phase, so that no phase bit drives a deep buffer
+  // tree. The copies are marked keep because synthesis merges equal registers.
+
+  localparam integer COPY_OPERAND = 0;
+  localparam integer COPY_SUM     = 2 * LANES;
+  localparam integer COPY_GATHER  = COPY_SUM + 9;
+  localparam integer COPY_ROUND   = COPY_GATHER + 4;
+  localparam integer COPY_PREPARE = COPY_ROUND + 1;
+  localparam integer COPIES       = COPY_PREPARE + 1;
+
+  wire [PERIOD-1:0]        at_next = rst ? {PERIOD{1'b0}}
+                                   : start ? {{(PERIOD-1){1'b0}}, 1'b1}
+                                   : (done | ~running) ? {PERIOD{1'b0}}
+                                   : {phase_hot[PERIOD-2:0], phase_hot[PERIOD-1]};
+  wire [COPIES*PERIOD-1:0] at_copy;
+
+  genvar copy;
+
+  generate
+    for (copy = 0; copy < COPIES; copy = copy + 1) begin : g_phase_copy
+      reg [PERIOD-1:0] hot;
+
+      (* keep *)
+      always @(posedge clk)
+        hot <= at_next;
+
+      assign at_copy[copy*PERIOD +: PERIOD] = hot;
+    end
+  endgenerate
 
   // ---------------------------------------------------------------------------
   // Reads
@@ -477,7 +546,8 @@ module mde_build #(
   wire [3:0]  column = period_count[3:0];
   wire [31:0] lambda_scaled = {16'b0, lambda_value} << (5'd17 - {1'b0, weight_now});
   wire [33:0] lambda_double = {1'b0, lambda_scaled, 1'b0};
-  wire [33:0] lambda_triple = lambda_double + {2'b0, lambda_scaled};
+  wire [64:0] lambda_sum = add_fast({30'b0, lambda_double}, {32'b0, lambda_scaled}, 1'b0);
+  wire [33:0] lambda_triple = lambda_sum[33:0];
   wire [33:0] lambda_quad = {lambda_scaled, 2'b0};
 
   reg  [31:0] bin_shift;
@@ -487,13 +557,13 @@ module mde_build #(
   generate
     for (bin = 0; bin < 8; bin = bin + 1) begin : g_shift
       always @(posedge clk)
-        if (at[PREPARE_PHASE])
+        if (at_copy[COPY_PREPARE*PERIOD + PREPARE_PHASE])
           bin_shift[4*bin +: 4] <= weight_max - weight_code[4*bin +: 4];
     end
   endgenerate
 
   always @(posedge clk) begin
-    if (at[PREPARE_PHASE]) begin
+    if (at_copy[COPY_PREPARE*PERIOD + PREPARE_PHASE]) begin
       bin_enable <= bin_active;
       if (row != 4'd0 && column != 4'd0)
         regularization <= lambda_quad;
@@ -549,7 +619,8 @@ module mde_build #(
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_operand
-      wire [PERIOD-1:0]    load;
+      wire [PERIOD-1:0]    load_a;
+      wire [PERIOD-1:0]    load_b;
       wire [PERIOD*24-1:0] choice_a;
       wire [PERIOD*24-1:0] choice_b;
       wire [23:0]          next_a;
@@ -561,7 +632,8 @@ module mde_build #(
         localparam integer OWNER = schedule(SLOT_OWNER, slot * LANES + lane);
         localparam integer SOURCE_A = operand_source(OWNER, 0);
         localparam integer SOURCE_B = operand_source(OWNER, 1);
-        assign load[slot] = at[(slot + PERIOD - 1) % PERIOD];
+        assign load_a[slot] = at_copy[(COPY_OPERAND + 2*lane)*PERIOD + (slot + PERIOD - 1) % PERIOD];
+        assign load_b[slot] = at_copy[(COPY_OPERAND + 2*lane + 1)*PERIOD + (slot + PERIOD - 1) % PERIOD];
         assign choice_a[slot*24 +: 24] = source_bus[SOURCE_A*24 +: 24];
         assign choice_b[slot*24 +: 24] = source_bus[SOURCE_B*24 +: 24];
       end
@@ -570,7 +642,7 @@ module mde_build #(
         .WIDTH  (24),
         .COUNT  (PERIOD)
       ) u_select_a (
-        .select (load),
+        .select (load_a),
         .data   (choice_a),
         .result (next_a)
       );
@@ -579,7 +651,7 @@ module mde_build #(
         .WIDTH  (24),
         .COUNT  (PERIOD)
       ) u_select_b (
-        .select (load),
+        .select (load_b),
         .data   (choice_b),
         .result (next_b)
       );
@@ -609,7 +681,7 @@ module mde_build #(
     end
   endgenerate
 
-  reg  [35:0] sum [0:8];
+  wire [35:0] sum [0:8];
 
   genvar index;
 
@@ -624,12 +696,14 @@ module mde_build #(
       wire [35:0]      shifted = $signed(widened) >>> shift;
       wire [35:0]      start_value;
       reg  [35:0]      addend;
-      reg              add_valid;
-      reg              add_first;
+      reg              valid_low;
+      reg              valid_high;
+      reg              first_low;
+      reg              first_high;
 
       for (bin = 0; bin < 8; bin = bin + 1) begin : g_bin
         localparam integer HIT_PHASE = phase(schedule(TERM_OFFSET, 9*bin + index) + MULT_LATENCY);
-        assign hit[bin] = at[HIT_PHASE];
+        assign hit[bin] = at_copy[(COPY_SUM + index)*PERIOD + HIT_PHASE];
       end
 
       for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
@@ -665,15 +739,38 @@ module mde_build #(
         assign start_value = 36'b0;
       end
 
-      always @(posedge clk) begin
+      always @(posedge clk)
         addend <= enable ? shifted : 36'b0;
-        add_valid <= |hit;
-        add_first <= hit[0];
+
+      // Each half of the accumulator has its own controls, kept apart from the
+      // equal controls of the other sums.
+      (* keep *)
+      always @(posedge clk) begin
+        valid_low <= |hit;
+        first_low <= hit[0];
       end
 
+      (* keep *)
+      always @(posedge clk) begin
+        valid_high <= |hit;
+        first_high <= hit[0];
+      end
+
+      reg  [35:0]      accumulator;
+      wire [35:0]      base = {first_high ? start_value[35:18] : accumulator[35:18],
+                               first_low ? start_value[17:0] : accumulator[17:0]};
+      wire [64:0]      total = add_fast({28'b0, base}, {28'b0, addend}, 1'b0);
+      wire [35:0]      next = total[35:0];
+
       always @(posedge clk)
-        if (add_valid)
-          sum[index] <= (add_first ? start_value : sum[index]) + addend;
+        if (valid_low)
+          accumulator[17:0] <= next[17:0];
+
+      always @(posedge clk)
+        if (valid_high)
+          accumulator[35:18] <= next[35:18];
+
+      assign sum[index] = accumulator;
     end
   endgenerate
 
@@ -690,9 +787,12 @@ module mde_build #(
   wire [35:0] diagonal_or = sum[0] | sum[3] | sum[5];
   wire        diagonal_found;
   wire [5:0]  diagonal_msb;
-  wire [35:0] magnitude0 = sum[6][35] ? -sum[6] : sum[6];
-  wire [35:0] magnitude1 = sum[7][35] ? -sum[7] : sum[7];
-  wire [35:0] magnitude2 = sum[8][35] ? -sum[8] : sum[8];
+  wire [64:0] negation0 = add_fast({28'b0, ~sum[6]}, 64'b0, 1'b1);
+  wire [35:0] magnitude0 = sum[6][35] ? negation0[35:0] : sum[6];
+  wire [64:0] negation1 = add_fast({28'b0, ~sum[7]}, 64'b0, 1'b1);
+  wire [35:0] magnitude1 = sum[7][35] ? negation1[35:0] : sum[7];
+  wire [64:0] negation2 = add_fast({28'b0, ~sum[8]}, 64'b0, 1'b1);
+  wire [35:0] magnitude2 = sum[8][35] ? negation2[35:0] : sum[8];
 
   mde_build_msb #(
     .WIDTH       (36),
@@ -740,6 +840,13 @@ module mde_build #(
   generate
     for (index = 0; index < 6; index = index + 1) begin : g_scaled
       wire [23:0] value;
+      reg  [5:0]  amount;
+
+      // Each shifter has its own copy of the amount to avoid one wide fanout.
+      (* keep *)
+      always @(posedge clk)
+        if (at[NORMAL_PHASE])
+          amount <= diagonal_msb;
 
       mde_build_shift #(
         .IN_WIDTH     (36),
@@ -748,7 +855,7 @@ module mde_build #(
         .OUT_WIDTH    (24)
       ) u_shift (
         .value  (system[index]),
-        .amount (system_msb),
+        .amount (amount),
         .result (value)
       );
 
@@ -824,11 +931,10 @@ module mde_build #(
       localparam integer READY         = later(PLUS_ARRIVAL, MINUS_ARRIVAL);
       localparam integer PLUS_PHASE    = phase(PLUS_ARRIVAL);
       localparam integer MINUS_PHASE   = phase(MINUS_ARRIVAL);
-      localparam integer READY_PHASE   = phase(READY);
+      localparam integer LOAD_PHASE    = phase(READY + 1);
 
       wire [47:0] plus;
       wire [47:0] minus;
-      wire [48:0] difference = {plus[47], plus} - {minus[47], minus};
 
       if (PLUS_ARRIVAL < READY) begin : g_plus_held
         reg [47:0] held_product;
@@ -850,13 +956,29 @@ module mde_build #(
         assign minus = mult_product[MINUS_LANE*48 +: 48];
       end
 
+      // Only the borrow of the low 21 bits is kept, and the upper bits are
+      // subtracted in the next cycle.
+      wire [64:0] low = add_fast({43'b0, plus[20:0]}, {43'b0, ~minus[20:0]}, 1'b1);
+      reg  [23:0] plus_high;
+      reg  [23:0] minus_high;
+      reg         low_carry;
+
+      always @(posedge clk) begin
+        plus_high <= plus[44:21];
+        minus_high <= minus[44:21];
+        low_carry <= low[21];
+      end
+
+      wire [64:0] high = add_fast({40'b0, plus_high}, {40'b0, ~minus_high}, low_carry);
+      wire [23:0] difference = high[23:0];
+
       mde_build_hold #(
         .WIDTH  (24),
         .DEPTH  (HELD_DEPTH)
       ) u_hold (
         .clk    (clk),
-        .load   (at[READY_PHASE]),
-        .value  (difference[44:21]),
+        .load   (at[LOAD_PHASE]),
+        .value  (difference),
         .copies (held_bus[index*HELD_DEPTH*24 +: HELD_DEPTH*24])
       );
     end
@@ -879,7 +1001,7 @@ module mde_build #(
     .ARRIVAL2 (arrival(14))
   ) u_determinant (
     .clk     (clk),
-    .at      (at),
+    .at      (at_copy[COPY_GATHER*PERIOD +: PERIOD]),
     .product (mult_product),
     .total   (determinant)
   );
@@ -1032,7 +1154,7 @@ module mde_build #(
         .ARRIVAL2 (arrival(FIRST + 2))
       ) u_gather (
         .clk     (clk),
-        .at      (at),
+        .at      (at_copy[(COPY_GATHER + 1 + index)*PERIOD +: PERIOD]),
         .product (mult_product),
         .total   (output_value[(6 + index)*50 +: 50])
       );
@@ -1045,6 +1167,8 @@ module mde_build #(
 
   // Entries K00..K22 then c0..c2 pass one shared rounder in nine cycles from
   // ROUND_TIME, which saves eight wide shifters at the cost of nine cycles.
+  // rnd(v, s) is formed as (v >> s) plus bit s - 1 of v, which avoids a wide
+  // add of the bias, and the sum saturates exactly as the biased form.
 
   reg  [16:0] round_setting;
 
@@ -1058,20 +1182,19 @@ module mde_build #(
   generate
     for (index = 0; index < 9; index = index + 1) begin : g_step
       localparam integer ROUND_PHASE = phase(ROUND_TIME + index);
-      localparam integer STORE_PHASE = phase(ROUND_TIME + index + 1);
-      assign round_step[index] = at[ROUND_PHASE];
-      assign store_step[index] = at[STORE_PHASE];
+      localparam integer STORE_PHASE = phase(ROUND_TIME + index + 2);
+      assign round_step[index] = at_copy[COPY_ROUND*PERIOD + ROUND_PHASE];
+      assign store_step[index] = at_copy[COPY_ROUND*PERIOD + STORE_PHASE];
     end
   endgenerate
 
+  // select
   wire [49:0]       round_input;
   wire              round_gain = |round_step[5:0];
   wire signed [7:0] round_shift = round_gain ? round_setting[7:0] : round_setting[15:8];
   wire signed [7:0] round_clamped = (round_shift < -8'sd21) ? -8'sd21 : (round_shift > 8'sd50) ? 8'sd50 : round_shift;
-  wire [51:0]       round_bias = (round_clamped > 8'sd0) ? (52'd1 << (round_clamped - 8'sd1)) : 52'd0;
-  reg  [51:0]       round_biased;
+  reg  [49:0]       round_value;
   reg  [6:0]        round_amount;
-  wire [20:0]       rounded;
 
   mde_build_select #(
     .WIDTH  (50),
@@ -1083,20 +1206,37 @@ module mde_build #(
   );
 
   always @(posedge clk) begin
-    round_biased <= {{2{round_input[49]}}, round_input} + round_bias;
+    round_value <= round_input;
     round_amount <= round_clamped[6:0] + 7'd21;
   end
 
+  // shift
+  wire [21:0] truncated;
+  wire [71:0] round_window = {round_value, 22'b0};
+  reg  [21:0] round_truncated;
+  reg         round_carry;
+
   mde_build_shift #(
-    .IN_WIDTH     (52),
+    .IN_WIDTH     (50),
     .LEFT         (21),
     .AMOUNT_WIDTH (7),
-    .OUT_WIDTH    (21)
+    .OUT_WIDTH    (22)
   ) u_round (
-    .value  (round_biased),
+    .value  (round_value),
     .amount (round_amount),
-    .result (rounded)
+    .result (truncated)
   );
+
+  always @(posedge clk) begin
+    round_truncated <= truncated;
+    round_carry <= round_window[round_amount];
+  end
+
+  // increment and saturate
+  wire [64:0] round_sum = add_fast({42'b0, round_truncated}, 64'b0, round_carry);
+  wire [22:0] incremented = {round_truncated[21] ^ round_sum[22], round_sum[21:0]};
+  wire        in_range = (incremented[22:20] == 3'b000) | (incremented[22:20] == 3'b111);
+  wire [20:0] rounded = in_range ? incremented[20:0] : {incremented[22], {20{~incremented[22]}}};
 
   reg  [20:0] entry [0:8];
 
