@@ -18,6 +18,9 @@ Level  Stage        Outline um  WNS (ps)      TNS (ns)    Hold    Overflow  DRC 
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 slice  synthesis    -           -             -           -       -         -      20,888       synth_multipliers.rst
 slice  placement    218 x 194   -396.7        -563.8      -       -         -      22,653       slice_place.rst
+slice  groute       218 x 194   -307.6        -454.8      -       stopped   -      -            slice_place.rst
+slice  synthesis    -           -             -           -       -         -      22,830       slice_place.rst
+slice  placement    228 x 203   +4.7          0.0         -       -         -      24,503       slice_place.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst. Hold, global route,

@@ -87,7 +87,31 @@ map of this run was not written, and the SRAM pin escape is not proved on
 the real slice. The next run needs the overflow report
 (``5_1_overflow.rpt``) and the congestion picture before any change.
 
-5 Not Run
+5 Second Placement
+==================
+
+The build unit was changed as section 3 describes, and the slice was
+synthesized and placed again, on an outline of 228 x 202.5 um (46,044 um2 of
+core, 50.1% effective utilization at the floorplan).
+
+========================  =====================  =====================
+Item                      First placement        Second placement
+========================  =====================  =====================
+Synthesized cells         76,308                 96,064
+Synthesized area (um2)    20,888                 22,830
+Cells after placement     79,979                 98,788
+Design area (um2)         22,653 (54%)           24,503 (53%)
+Worst setup slack (SS)    -396.7 ps              +4.7 ps
+Total negative slack      -563,816 ps            0.0 ps
+========================  =====================  =====================
+
+Before repair the worst path was still a lane select and bin shift into an
+accumulator addend (-46.5 ps, 33 endpoints), so the margin left for the clock
+tree is small. The faster adders and the phase copies cost 16% of logic area.
+The registered phase copies carry a keep attribute, because synthesis merges
+equal registers otherwise.
+
+6 Not Run
 =========
 
 Clock tree, detailed routing, the abstract of this slice and the block

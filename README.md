@@ -17,8 +17,8 @@ archive bus.
 ![Placed slice after the first global route](runs/slice_groute.png)
 
 The design is **not signed off**. The RTL, bench and model are complete and
-pass; the physical flow has reached the first placement of the slice, which
-misses timing (see below).
+pass. The physical flow has placed the slice; clock trees, routing, the block
+placement on the real slice and every later stage are still open.
 
 ## Status against the targets
 
@@ -26,15 +26,16 @@ Each figure names the run and commit that produced it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame interval at M = 6 | at most 8,192 cycles | 8,028 cycles | bench `test=workload`, signoff bench, commit with `scan_reset` |
-| Frame cycles x M | at most 49,152 | 48,168 | same run |
-| Schedule for M = 5 to 8 | within 49,152 / M | 9,665 / 8,024 / 6,818 / 5,973 | `model/schedule_sim.py` |
+| Frame interval at M = 6 | at most 8,192 cycles | 8,034 cycles | `signoff run --only bench`, bench `test=workload` |
+| Frame cycles x M | at most 49,152 | 48,204 | same run |
+| Schedule for M = 5 to 8 | within 49,152 / M | 9,666 / 8,028 / 6,820 / 5,978 | `model/schedule_sim.py` |
 | Bench | every run passes | 12 of 12 pass | `signoff run --only bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 before the `scan_reset` run | `runs/mutants.rst` |
-| Slice cells | 26,000 planned | 76,308 at synthesis | `runs/synth_multipliers.rst` |
-| Slice setup at placement (SS) | worst slack at least -44 ps | -397 ps, TNS -564 ns | `runs/slice_place.rst` |
-| Slice utilization | 54% final | 50.4% at floorplan (218 x 194.4 um trial outline) | `runs/slice_place.rst` |
-| Block outline | 1.2:1 | 1.2:1 planned (478 x 398.8 um) | not placed with the real slice yet |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `runs/mutants.rst` |
+| Slice cells | 26,000 planned | 96,064 at synthesis | `runs/slice_place.rst` |
+| Slice setup at placement (SS) | worst slack at least -44 ps | +4.7 ps, TNS 0 | `runs/slice_place.rst` |
+| Slice utilization | 54% final | 50.1% at floorplan, 53% after placement (228 x 202.5 um) | `runs/slice_place.rst` |
+| Block outline | 1.2:1 | 1.2:1 planned (498 x 415 um) | not placed with the real slice yet |
+| Slice first global route | no overflow | not converging, stopped | `runs/slice_place.rst` |
 | Clock tree, routing, GDS, IR drop, DRC, LVS, flat timing | see the specification | not run | |
 
 ## Layout of the repository
