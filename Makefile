@@ -21,7 +21,10 @@ TOP_DESIGN   ?= designs/vellum_mde.json
 # Flow settings
 # ==============================================================================
 
-VT_LIST      := LVT RVT
+# The first Vt gives the flops and clock buffers. The clock gate wrapper names
+# ICGx1_ASAP7_75t_R, so RVT stays in the list. SLVT is held to 28% of the
+# cells, which scripts/check_floorplan.tcl checks.
+VT_LIST      ?= LVT RVT SLVT
 CORNERS      := WC
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SRAM_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -72,7 +75,7 @@ $(SLICE)/1_synth.v: $(SLICE_DESIGN) $(SLICE_FILES) flow/mde_slice/config.mk
 	    VERILOG_FILES="$(abspath $(SLICE_FILES))" \
 	    VERILOG_INCLUDE_DIRS="$(abspath $(call design_field,$(SLICE_DESIGN),inc))" \
 	    VERILOG_DEFINES="$(addprefix -D,$(call design_field,$(SLICE_DESIGN),defines))" \
-	    DONT_USE_CELLS="$(DONT_USE)" synth 2>&1 | tee $(SLICE)/1_synth.log
+	    ASAP7_USE_VT="$(VT_LIST)" DONT_USE_CELLS="$(DONT_USE)" synth 2>&1 | tee $(SLICE)/1_synth.log
 	cp $(SLICE)/orfs/results/asap7/mde_slice/base/1_2_yosys.v $@
 	cp $(SLICE)/orfs/reports/asap7/mde_slice/base/synth_stat.txt $(SLICE)/1_synth_stat.txt
 
@@ -86,7 +89,7 @@ $(SLICE)/3_1_scan.odb: $(SLICE)/2_3_pdn.odb flow/scripts/scan.tcl
 	$(call run_stage,flow/scripts/scan.tcl,$(SLICE)/3_1_scan.log,$(SLICE_ENV))
 
 $(SLICE)/3_3_place.odb: $(SLICE)/3_1_scan.odb flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/fence_ports.tcl constraints/mde_slice.sdc
-	$(call run_stage,flow/scripts/place.tcl,$(SLICE)/3_3_place.log,$(SLICE_ENV) DENSITY=0.60)
+	$(call run_stage,flow/scripts/place.tcl,$(SLICE)/3_3_place.log,$(SLICE_ENV) DENSITY=0.55)
 
 $(SLICE)/5_1_groute.odb: $(SLICE)/3_3_place.odb flow/scripts/groute.tcl
 	$(call run_stage,flow/scripts/groute.tcl,$(SLICE)/5_1_groute.log,$(SLICE_ENV))
@@ -111,25 +114,26 @@ slice-views:     $(SLICE_VIEWS)/mde_slice.lef $(SLICE_VIEWS)/mde_slice_WC.lib $(
 # Block
 # ==============================================================================
 
-# The slice enters the block as a hardened macro, so its own sources stay out.
-TOP_FILES := $(filter-out %/slice/%,$(call design_field,$(TOP_DESIGN),files))
+# Synthesis keeps the slice as a black box of its RTL ports, so the block
+# netlist needs no slice views. The floorplan reads the slice abstract.
+TOP_FILES := $(call design_field,$(TOP_DESIGN),files)
+TOP_YOSYS := $(abspath $(TOP))/orfs/results/asap7/vellum_mde/base/1_2_yosys.v
 
-$(TOP)/1_synth.v: $(TOP_DESIGN) $(TOP_FILES) flow/vellum_mde/config.mk \
-                  $(SLICE_VIEWS)/mde_slice.lef $(SLICE_VIEWS)/mde_slice_WC.lib
+$(TOP)/1_synth.v: $(TOP_DESIGN) $(TOP_FILES) flow/vellum_mde/config.mk
 	test -n "$(TOP_FILES)" || { echo "$(TOP_DESIGN) lists no files"; exit 1; }
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/vellum_mde/config.mk PROJECT_DIR=$(CURDIR) \
-	    SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
 	    WORK_HOME=$(abspath $(TOP))/orfs NUM_CORES=4 \
 	    VERILOG_FILES="$(abspath $(TOP_FILES))" \
 	    VERILOG_INCLUDE_DIRS="$(abspath $(call design_field,$(TOP_DESIGN),inc))" \
 	    VERILOG_DEFINES="$(addprefix -D,$(call design_field,$(TOP_DESIGN),defines))" \
-	    DONT_USE_CELLS="$(DONT_USE)" synth 2>&1 | tee $(TOP)/1_synth.log
-	cp $(TOP)/orfs/results/asap7/vellum_mde/base/1_2_yosys.v $@
+	    ASAP7_USE_VT="$(VT_LIST)" DONT_USE_CELLS="$(DONT_USE)" $(TOP_YOSYS) 2>&1 | tee $(TOP)/1_synth.log
+	cp $(TOP_YOSYS) $@
 	cp $(TOP)/orfs/reports/asap7/vellum_mde/base/synth_stat.txt $(TOP)/1_synth_stat.txt
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/vellum_mde/floorplan.tcl flow/scripts/load.tcl
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/vellum_mde/floorplan.tcl flow/scripts/load.tcl \
+                          $(SLICE_VIEWS)/mde_slice.lef $(SLICE_VIEWS)/mde_slice_WC.lib
 	$(call run_stage,flow/vellum_mde/floorplan.tcl,$(TOP)/2_1_floorplan.log,$(TOP_ENV) NETLIST=$<)
 
 $(TOP)/2_3_pdn.odb: $(TOP)/2_1_floorplan.odb flow/vellum_mde/pdn.tcl

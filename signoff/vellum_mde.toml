@@ -67,3 +67,54 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "in scan_mode the resets are taken from the ports past the synchronizers"
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's (scan ports, and the shift mode)
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name = ["scan_in[3]", "scan_in[7]", "scan_in[11]", "scan_in[15]", "scan_in[19]",
+        "scan_out[3]", "scan_out[7]", "scan_out[11]", "scan_out[15]", "scan_out[19]"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["s_axis_det_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["m_axis_map_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["arc_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["arc_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

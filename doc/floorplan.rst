@@ -1,0 +1,386 @@
+.. ============================================================================
+.. floorplan.rst          Floorplan and clocking of Vellum-MDE
+.. ============================================================================
+
+=============================
+Floorplan and Clocking
+=============================
+
+1 Block Outline
+===============
+
+The block ``vellum_mde`` is laid out west to east as two slices, the spine and
+two slices, and south to north as two slices, the channel and two slices. One
+hardened slice ``mde_slice`` is placed four times. Every slice is flush with
+two block edges, turns its spine edge to the spine and its channel edge to the
+channel, and keeps its SRAM row along the outer block edge.
+
+The placements are listed in the following table. Coordinates are the lower
+left corner of the slice outline in the block, in um.
+
+========== ============ ============= ===========
+Instance   Orientation  Location      Quadrant
+========== ============ ============= ===========
+u_slice_nw R0           (0, 212.5)    north-west
+u_slice_ne MY           (270, 212.5)  north-east
+u_slice_sw MX           (0, 0)        south-west
+u_slice_se R180         (270, 0)      south-east
+========== ============ ============= ===========
+
+No placement turns a slice or an SRAM by 90 degrees. A turned SRAM would run
+its M4 supply bars along the M5 straps, which could then not reach them.
+
+1.1 Slice Outline
+-----------------
+
+Utilization is measured on the final routed slice as cells (taps, scan flops,
+clock tree, repair and hold buffers included, fill excluded) plus SRAMs over
+the core. The slice is sized for 54%. Its SRAMs take 11,235.84 um2, as the
+following table shows.
+
+================ ====== =============== ===========
+Macro            Count  Size (um)       Area (um2)
+================ ====== =============== ===========
+fakeram_256x128  7      16.72 x 84.00   9,831.36
+fakeram_256x64   2      16.72 x 42.00   1,404.48
+Total            9                      11,235.84
+================ ====== =============== ===========
+
+With a final cell area *A*, the slice core is (11,235.84 + *A*) / 0.54. The
+block is 1.2 times as wide as it is tall. With a spine of *S* and a channel of
+*C*, a slice of width *W* and height *H* gives
+
+.. math::
+
+   2W + S = 1.2\,(2H + C), \qquad W = 1.2\,H - (S - 1.2\,C)/2
+
+so that, at *S* = 42 um and *C* = 10 um, the height is the positive root of
+1.2 *H*\ :sup:`2` - 15 *H* - *A*\ :sub:`slice` = 0 for a slice area
+*A*\ :sub:`slice` = *W H*. The plan's 3,100 um2 of cells give 171 x 155 um in
+a block of 384 x 320 um. The slice logic is about three times the plan (Slice
+Synthesis by Multiplier Count). In the first placement of the full slice
+(``make slice-place``, with scan, port buffers, taps and timing repair) it
+takes 13,043 um2 of cells, and about 480 um2 of clock tree
+and hold buffers are expected on top (planned). *A* = 13,520 um2 then gives a
+core of 45,850 um2 and the outline below.
+
+================= ============== ==========================================
+Item              Value          Derivation
+================= ============== ==========================================
+Slice             228 x 202.5 um H = (15 + (225 + 4.8 x 45,850)^0.5) / 2.4
+                                 = 201.8, rounded up to 750 rows of 0.27 um,
+                                 W = 1.2 H - 15
+Slice core        227.988 x      rows start 0.54 um above the channel edge
+                  201.96 um      and end on the last whole site
+Channel           10 um          at most 12 um, border registers
+Block             498 x 415 um   height 2 x 202.5 + 10, width 1.2 times
+                                 the height
+Spine             42 um          block width less two slices
+================= ============== ==========================================
+
+The outline is fixed at RTL freeze from the scan-inserted, placed cell area
+plus the expected clock tree and hold buffers (about 5 buffers for each of the
+1,114 SRAM inputs). The block floorplan takes the slice size from the slice
+abstract and derives the spine from it, so a new outline needs no other change.
+
+1.2 Track Alignment
+-------------------
+
+The four placements mirror the slice pins, so the pin tracks must be the same
+in each. The slice sets its M4 tracks at y = 0.016 + 0.048 *k* and its M5
+tracks at x = 0.024 + 0.048 *k*. The block sets M5 at x = 0.024 + 0.048 *k*
+and M4 at the offset of the north slices' pins, (*H* + *C* + 0.016) mod 0.048
+(0.020 um at *H* = 202.5 um). The mirrored south slices' pins fall on the same
+grid because the channel is 0.016 um above a multiple of 0.048 um, and the
+mirrored east slices' pins because the block width is a whole number of
+0.048 um pitches, which the block floorplan checks. The SRAMs stand at
+y = 0.004 (mod 0.048) um, where their M4 pins (0.060 um above a multiple of
+0.288 um from the macro origin) meet the slice M4 tracks.
+
+2 Slice Floorplan
+=================
+
+2.1 SRAM Row
+------------
+
+The nine SRAMs stand in one row along the outer edge (north in R0), from
+y = 118.468 um to 202.468 um. Seven 256x128 macros stand upright, and the two
+256x64 macros are stacked as the eighth column, next to the spine. All 2,147
+SRAM signal pins lie on M4 at one long edge of each macro, and the macros block
+M1 to M4. The columns are therefore paired so that the pins of a pair face one
+shared gap. The left macro of each pair is mirrored (MY). The following table
+lists the columns in R0.
+
+======= ================== ============= ======== =====================
+Column  Macro              x (um)        Orient   Pins face
+======= ================== ============= ======== =====================
+1       fakeram_256x128    0.000         MY       gap 1
+2       fakeram_256x128    40.264        R0       gap 1
+3       fakeram_256x128    56.984        MY       gap 2
+4       fakeram_256x128    97.248        R0       gap 2
+5       fakeram_256x128    113.968       MY       gap 3
+6       fakeram_256x128    154.232       R0       gap 3
+7       fakeram_256x128    170.952       MY       gap 4
+8       2 x fakeram_256x64 211.216       R0       gap 4
+======= ================== ============= ======== =====================
+
+The four gaps are 23.544 um wide each, which is the core width less eight
+macro widths, divided by four and rounded down to the 0.036 um M3 pitch. Every
+gap serves 534 to 545 pins on about 490 M5 tracks. Pin nets that find no M5
+track in the gap rise to M6, cross the macros on M6 and drop to the logic band
+on the free M5 above the macros. The slice therefore routes M2
+to M6 and uses M6 only over the SRAM row.
+
+2.2 Logic Band and Keep-outs
+----------------------------
+
+The logic band lies between the channel edge and the SRAM row. Its rows run
+from y = 0.54 um to 116.37 um. The following keep-outs apply.
+
+================================ ============================================
+Keep-out                         Extent
+================================ ============================================
+No rows, hard placement blockage y above 116.468 um (2 um below the SRAMs),
+                                 which includes the four pin gaps
+M6 routing obstruction           whole width, y below 118.468 um
+================================ ============================================
+
+M6 over the logic band is thereby left free for the archive bus of the block.
+The slice abstract blocks M1 to M5 over the whole slice and M6 over the SRAM
+row only.
+
+2.3 Slice Pins
+--------------
+
+Every slice pin lies on the spine edge (east in R0) or on the channel edge
+(south in R0), which face the spine and the channel in all four placements.
+One abstract and one pin assignment serve all four. Border pins of a pair are
+interleaved (out, in), so the facing pins of two mirrored slices are one pin
+pitch apart.
+
+Spine edge pins are on M4, every third track (0.144 um), from y = 2.032 um
+upwards, in the order of the following table.
+
+========================================== ===== =================
+Group                                      Pins  y from (um)
+========================================== ===== =================
+clk, ring_clk, rst_n, ring_rst_n           4     2.032
+scan_en, scan_mode, scan_in/scan_out       10    2.608
+ring hop, interleaved out and in           38    4.048
+seq\_                                      21    9.520
+res\_                                      74    12.544
+pix\_                                      140   23.200
+bnd_sp\_, interleaved out and in           136   43.360
+========================================== ===== =================
+
+The last spine pin lies at y = 62.800 um. Channel edge pins are the 136
+``bnd_ch_`` pins on M5, every 25th track (1.2 um), centred on the edge (from
+x = 33.000 um to 195.000 um), interleaved out and in.
+
+3 Block Floorplan
+=================
+
+3.1 Block Pins
+--------------
+
+The block pins are placed as the following table lists. Spine pins are on M5
+every fourth track (0.192 um), centred on the spine. Archive pins are on M6
+every fourth track (0.256 um).
+
+================================= ======= ========================================
+Interface                         Edge    Place
+================================= ======= ========================================
+s_axis_det\_, clk, rst_n          south   spine, clk at the centre
+scan_en, scan_mode, scan_in/out   south   spine, after the detector pins
+m_axis_map\_, ring\_, ring_clk,   north   spine
+ring_rst_n
+arc_in_data[255:0]                west    M6, y = 201.360 - 0.256 i (SW band)
+arc_in_data[511:256]              west    M6, y = 213.648 + 0.256 (i - 256) (NW band)
+arc_in_valid                      west    M6, y = 207.504 (channel)
+arc_out\_                         east    same heights as arc_in\_
+================================= ======= ========================================
+
+``arc_out_data[i]`` leaves the east edge at the height where ``arc_in_data[i]``
+enters the west edge, so engines abut.
+
+3.2 Archive Bus Crossing
+------------------------
+
+The archive bus is too wide for the channel, so it crosses over the slices'
+logic bands on M6 in two 256-bit halves, one over each slice row next to the
+channel. It crosses the spine's north-south distribution near the centre, on M6
+against the spine's vertical M5 and M7. The four stages of each half stand in
+the spine at the crossing rows, in eight exclusive fences, stage 1 to the west.
+
+=========== ===================== ===================== ====================
+Fence       x (um)                y, south half (um)    y, north half (um)
+=========== ===================== ===================== ====================
+Stage 1     237.39 to 242.79      135.58 to 201.86      213.15 to 279.43
+Stage 2     243.33 to 248.73      135.58 to 201.86      213.15 to 279.43
+Stage 3     249.27 to 254.67      135.58 to 201.86      213.15 to 279.43
+Stage 4     255.21 to 260.61      135.58 to 201.86      213.15 to 279.43
+=========== ===================== ===================== ====================
+
+Each fence holds one stage instance (``u_arc_lo_stage1`` to ``4`` for bits 0
+to 255, ``u_arc_hi_stage1`` to ``4`` for bits 256 to 511) with its registers,
+clock gate and valid copy. No cell can stand over a
+slice, so the port buffers and any inverter behind a port join the fence at
+the port's height, and the port nets run about 230 um of unbuffered M6 to
+them (planned figure: about 130 ps). Stage 4 drives the same distance to the east
+pins.
+
+4 Power Grid
+============
+
+4.1 Slice
+---------
+
+The slice grid is listed in the following table.
+
+======= =========== ============ ========================================
+Layer   Width (um)  Pitch (um)   Use
+======= =========== ============ ========================================
+M1, M2  0.018       0.54         rails on every row of the logic band
+M5      0.12        5.4 (pairs)  straps over the whole slice, supply pins
+                                 over the logic band
+M6      0.288       5.4 (pairs)  straps over each SRAM, between its outer
+                                 M5 straps, supply pins over the SRAM row
+======= =========== ============ ========================================
+
+The M5 straps meet the SRAMs' M4 supply bars and join the M6 straps of
+neighbouring macros across the pin gaps.
+
+4.2 Block
+---------
+
+The block grid is an M8 and M9 mesh with stacked vias to the slice pins and to
+its own straps in the spine and the channel. The following table lists it.
+
+======= =========== ============ ========================================
+Layer   Width (um)  Pitch (um)   Use
+======= =========== ============ ========================================
+M1, M2  0.018       0.54         rails in the spine and the channel
+M5      0.12        5.4 (pairs)  straps in the spine and the channel
+M8      0.16        10.24        mesh, centred between two archive tracks,
+                                 VSS 2.56 um above VDD (y = 0.016 mod 0.256
+                                 um), block pins
+M9      1.6         20.0 (pairs) mesh, block pins
+======= =========== ============ ========================================
+
+The M8 straps sit between archive tracks, so their stacked vias to the slices'
+M5 pins leave the bus straight. The 3% IR-drop limit is shared as 1.0% in the
+slice and 2.0% in the block. Static IR drop has not been analysed yet
+(planned).
+
+5 Clocks
+========
+
+5.1 Clock Tree Plan
+-------------------
+
+``clk`` enters at the south end of the spine and ``ring_clk`` at the north end.
+The block tree runs up the spine to the four slice clock pins and to its own
+registers. Each slice clock pin lies 2.032 um from the channel edge on the
+spine edge, so the four pins stand within 4 um of the block centre line and at
+equal distance from a root at the centre of the spine (about 28 um). Each
+slice builds its own tree from that pin.
+
+The SRAM clock pins lie at the top of each macro, up to 84 um above the logic
+band. They hang on an early branch of the slice tree, about 40 ps ahead of the
+registers that drive the SRAM inputs, which covers most of the 50 ps hold at
+those inputs (planned). The block balances the registers at its slice ports to
+the clock latency that the slice views give.
+
+5.2 Scan Chains
+---------------
+
+Every flip-flop is a scan flip-flop (SDFH). Chains are stitched by location
+after global placement, serpentine through 5 um bands, with one clock per
+chain. The following table lists them.
+
+=========== ================ ==========================================
+Level       Chains           Clock
+=========== ================ ==========================================
+Slice       0, 1, 2          clk, cut into three bands of equal length
+Slice       3                ring_clk
+Block       16, 17, 18       clk
+Block       19               ring_clk
+Block       4k to 4k+3       through slice k (0 nw, 1 ne, 2 sw, 3 se)
+=========== ================ ==========================================
+
+The two stages of every synchronizer are stitched consecutively, first stage
+first, so no chain ends on a first stage. SDFH has only an inverting output,
+so each stage inverts the shifted bit. The order of every chain is written to
+``scan_chains.txt`` in the level's build folder.
+
+6 Slice Port Budgets
+====================
+
+The slice port budgets are one set for all four placements. Each is an
+external delay against the mean clock arrival at the slice registers. The top
+side of a core-clock budget covers a block register in the spine driving a
+slice pin: clock to output (about 70 ps at SS), at most 110 um of buffered wire
+from the spine centre to the farthest pin (about 70 ps, planned) and 30 ps of register
+skew at the ports, about 170 ps in all (planned). Where the block joins two slices with
+no register between, the output of one slice is the input of the other, and
+the two budgets must cover a period less uncertainty plus the wire between the
+facing pins:
+
+.. math::
+
+   D_{in} + D_{out} \ge T - U + W
+
+With *T* = 888.8 ps, *U* = 25 ps and *W* = 36 ps for the spine crossing, the
+core budgets are 450 ps each way. The ring runs at 4,000 ps, where *W* can be
+up to 225 ps, and its budgets are 2,100 ps each way. Every minimum delay is
+0 ps. The following table gives the budgets.
+
+================================== ======= ============ ============ ==========
+Ports                              Clock   Input (ps)   Output (ps)  Mode
+================================== ======= ============ ============ ==========
+pix\_, res\_, seq\_, rst_n         clk     0 to 450     0 to 450     func, shift
+bnd_sp\_, bnd_ch\_                 clk     0 to 450     0 to 450     func, shift
+ring\_, ring_rst_n                 ring    0 to 2,100   0 to 2,100   func, shift
+scan_in/out [2:0]                  clk     0 to 450     0 to 450     func
+scan_in/out [3]                    ring    0 to 2,100   0 to 2,100   func
+scan_in/out [3:0]                  own     0 to 3,000   0 to 3,000   shift
+================================== ======= ============ ============ ==========
+
+Inside the slice a budget leaves 888.8 - 25 - 450 = 413.8 ps (1,875 ps on the
+ring) from a port to its register or from a register to its port. In shift
+mode the block's scan ports take 2,500 ps and at most 500 ps of wire lies
+between them and the slice pins. Each port is driven by BUFx2_ASAP7_75t_L and
+loaded with 4 fF. The views for the block are written without the driver,
+because write_timing_model would add its delay to every arc.
+
+7 Flow
+======
+
+The flow is run by the Makefile at the repository root. Synthesis uses ORFS
+with CORNER = WC and SYNTH_HIERARCHICAL = 1. Adders are left to Yosys and ABC
+(empty ADDER_MAP_FILE, SYNTH_ARGS = -noabc), because the kit's adder map builds
+ripple carries that miss the core clock, and ABC_AREA = 1 selects the ABC
+script that maps for delay. The cells are LVT (flops and clock buffers), RVT
+and SLVT, with SLVT held to 28% of the cells. DFFHQx4 is excluded, so flops map to
+DFFHQN, which the flow swaps for SDFH. The stages after synthesis are the
+project's own OpenROAD scripts, each saving a database in the level's build
+folder, as the following table lists.
+
+=================== ======================= ==================================
+Stage               Database                Script
+=================== ======================= ==================================
+Floorplan           2_1_floorplan.odb       flow/LEVEL/floorplan.tcl
+Taps                2_2_taps.odb            flow/LEVEL/pdn.tcl
+Power grid          2_3_pdn.odb             flow/LEVEL/pdn.tcl
+Scan swap           3_1_scan.odb            flow/scripts/scan.tcl
+Global placement    3_2_gplace.odb          flow/scripts/place.tcl
+and stitch
+Repair, legalize    3_3_place.odb           flow/scripts/place.tcl
+Global route        5_1_groute.odb          flow/scripts/groute.tcl
+=================== ======================= ==================================
+
+The block is synthesized with the slice as a hardened macro, whose LEF comes
+from the placed slice (write_abstract_lef) and whose Liberty is written for
+each corner in a session of its own. Until the slice is routed, block figures
+rest on these abstract views and are estimates. The clock tree and detailed
+routing stages are not implemented yet.

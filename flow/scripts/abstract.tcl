@@ -1,0 +1,37 @@
+# ==============================================================================
+# abstract.tcl            Slice abstract for the block level
+# ==============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+read_db $level_dir/3_3_place.odb
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+
+# ------------------------------------------------------------------------------
+# Obstructions
+# ------------------------------------------------------------------------------
+
+# The abstract is written before the slice is routed, so M1 to M5 are blocked
+# over the whole slice and M6 over the SRAM row only. The logic band's own M6
+# keep-out is dropped here, which leaves that layer to the top's archive bus.
+set sram_bottom [$die yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+odb::dbObstruction_create $block [$tech findLayer M6] \
+    [$die xMin] $sram_bottom [$die xMax] [$die yMax]
+
+file mkdir $::env(VIEWS)
+write_abstract_lef $::env(VIEWS)/mde_slice.lef
