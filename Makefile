@@ -22,9 +22,10 @@ TOP_DESIGN   ?= designs/vellum_mde.json
 # ==============================================================================
 
 # The first Vt gives the flops and clock buffers. The clock gate wrapper names
-# ICGx1_ASAP7_75t_R, so RVT stays in the list. SLVT is held to 28% of the
-# cells, which scripts/check_floorplan.tcl checks.
-VT_LIST      ?= LVT RVT SLVT
+# ICGx1_ASAP7_75t_R, so RVT stays in the list. SLVT is left out: with it the
+# placed slice took 29.0% SLVT cells, over the 28% limit that
+# scripts/check_floorplan.tcl holds.
+VT_LIST      ?= LVT RVT
 CORNERS      := WC
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SRAM_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
