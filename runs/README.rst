@@ -21,6 +21,8 @@ slice  placement    218 x 194   -396.7        -563.8      -       -         -   
 slice  groute       218 x 194   -307.6        -454.8      -       stopped   -      -            slice_place.rst
 slice  synthesis    -           -             -           -       -         -      22,830       slice_place.rst
 slice  placement    228 x 203   +4.7          0.0         -       -         -      24,503       slice_place.rst
+slice  placement    228 x 203   -18.5         -0.0185     -       -         -      -            slice_place.rst
+slice  placement    228 x 203   -3.7          -0.0125     -       -         -      -            slice_place.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst. Hold, global route,

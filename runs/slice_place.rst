@@ -111,7 +111,24 @@ tree is small. The faster adders and the phase copies cost 16% of logic area.
 The registered phase copies carry a keep attribute, because synthesis merges
 equal registers otherwise.
 
-6 Not Run
+6 Clean CI Runs
+===============
+
+``.ci/run`` on a clean clone placed the slice with soft blockages under the
+SRAM pin-gap mouths and a placement density of 0.55. With LVT, RVT and SLVT
+allowed it reached -18.5 ps (TNS -18.5 ps), and the floorplan check failed
+it:
+
+.. code-block:: text
+
+   FAIL: SLVT is 29.0% of the cells, above 28%
+   check_floorplan: mde_slice FAILED (1)
+
+SLVT was then left out of the cell list. With LVT and RVT only, the same
+stages on commit 85d9d8f gave 100,021 cells, -3.7 ps worst slack and -12.5 ps
+TNS, and the floorplan check and the early sign-off of the slice passed.
+
+7 Not Run
 =========
 
 Clock tree, detailed routing, the abstract of this slice and the block

@@ -32,8 +32,9 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Bench | every run passes | 12 of 12 pass | `signoff run --only bench` |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `runs/mutants.rst` |
 | Slice cells | 26,000 planned | 96,064 at synthesis | `runs/slice_place.rst` |
-| Slice setup at placement (SS) | worst slack at least -44 ps | +4.7 ps, TNS 0 | `runs/slice_place.rst` |
+| Slice setup at placement (SS) | worst slack at least -44 ps | -3.7 ps, TNS -12.5 ps (LVT and RVT) | `make ci-flow` on a clean clone of 85d9d8f, `runs/slice_place.rst` |
 | Slice utilization | 54% final | 50.1% at floorplan, 53% after placement (228 x 202.5 um) | `runs/slice_place.rst` |
+| SLVT share | at most 28% | 0% (SLVT left out; 29.0% when allowed) | `make ci-flow` on 85d9d8f and the run before it |
 | Block outline | 1.2:1 | 1.2:1 planned (498 x 415 um) | not placed with the real slice yet |
 | Slice first global route | no overflow | not converging, stopped | `runs/slice_place.rst` |
 | Clock tree, routing, GDS, IR drop, DRC, LVS, flat timing | see the specification | not run | |
