@@ -14,7 +14,7 @@ red-black sweeps that couple each pixel to its neighbors. The block
 former, a control-ring station and a four-stage pass-through of a 512-bit
 archive bus.
 
-![Placed slice after the first global route](runs/slice_groute.png)
+![Placed slice in R0, SRAM row along the outer edge and the logic band below (CI run of commit 85d9d8f)](runs/slice_place.png)
 
 The design is **not signed off**. The RTL, bench and model are complete and
 pass. The physical flow has placed the slice; clock trees, routing, the block
