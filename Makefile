@@ -108,11 +108,11 @@ $(SLICE)/3_1_scan.odb: $(SLICE)/2_3_pdn.odb $(call stamp,slice-scan,flow/scripts
 	$(call run_stage,flow/scripts/scan.tcl,$(SLICE)/3_1_scan.log,$(SLICE_ENV))
 
 $(SLICE)/3_3_place.odb: $(SLICE)/3_1_scan.odb \
-                         $(call stamp,slice-place,flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/fence_ports.tcl constraints/mde_slice.sdc)
+                         $(call stamp,slice-place,flow/scripts/place.tcl flow/mde_slice/pre_place.tcl flow/scripts/route_reserves.tcl flow/scripts/stitch.tcl flow/scripts/fence_ports.tcl constraints/mde_slice.sdc)
 	$(call run_stage,flow/scripts/place.tcl,$(SLICE)/3_3_place.log,$(SLICE_ENV) DENSITY=0.55)
 
 # Global routing starts from the tree and repairs on the routed parasitics.
-$(SLICE)/5_1_groute.odb: $(SLICE)/4_1_cts.odb $(call stamp,slice-groute,flow/scripts/groute.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl flow/mde_slice/pre_groute.tcl)
+$(SLICE)/5_1_groute.odb: $(SLICE)/4_1_cts.odb $(call stamp,slice-groute,flow/scripts/groute.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl)
 	$(call run_corner_stage,flow/scripts/groute.tcl,$(SLICE)/5_1_groute.log,$(SLICE_ENV) GROUTE_SOURCE=4_1_cts CORNERS="WC BC")
 	sed -n '/Final congestion report/,/^Total/p' $(SLICE)/5_1_groute.log > $(SLICE)/5_1_congestion.txt
 

@@ -80,7 +80,13 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
-global_placement -density $::env(DENSITY) -timing_driven -routability_driven -skip_io {*}$placer_options
+# The pins are placed by the floorplan, so the placer reads them. With
+# -skip_io it also ran neither timing- nor routability-driven, without a
+# warning. Timing-driven placement of the slice then crashed in its second
+# repair (signal 8 in the detailed placer's macro check, while it buffered a
+# net), so placement is routability-driven only and the repair below closes
+# timing.
+global_placement -density $::env(DENSITY) -routability_driven {*}$placer_options
 
 foreach fence $lifted {
     lassign $fence name type x_min y_min x_max y_max members
