@@ -74,8 +74,8 @@ all: slice-groute top-groute
 
 help:
 	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-groute"
-	@echo "slice-congestion slice-route slice-final slice-gds slice-views slice-signoff"
-	@echo "top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-gds"
+	@echo "slice-congestion slice-route slice-eco slice-final slice-gds slice-views slice-signoff"
+	@echo "top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds"
 	@echo "check-floorplan early ci-flow check-targets flat-timing scan-sim reset-sim power-sources"
 	@echo "model-check cases schedule bench function ci signoff clean-flow"
 
@@ -176,9 +176,13 @@ $(TOP)/2_3_pdn.odb: $(TOP)/2_1_floorplan.odb $(call stamp,top-pdn,flow/vellum_md
 $(TOP)/3_1_scan.odb: $(TOP)/2_3_pdn.odb $(call stamp,top-scan,flow/scripts/scan.tcl)
 	$(call run_stage,flow/scripts/scan.tcl,$(TOP)/3_1_scan.log,$(TOP_ENV))
 
+# The block's cells fill 12% of the spine and channel. At a target density
+# of 0.5 the placer packed them around the centre, where slice pins, the ring
+# station and the archive fences meet, at about three times the slice's pin
+# density, and detailed routing jammed there. A target of 0.3 spreads them.
 $(TOP)/3_3_place.odb: $(TOP)/3_1_scan.odb \
                        $(call stamp,top-place,flow/scripts/place.tcl flow/vellum_mde/pre_place.tcl flow/scripts/stitch.tcl flow/scripts/fence_ports.tcl constraints/vellum_mde.sdc)
-	$(call run_stage,flow/scripts/place.tcl,$(TOP)/3_3_place.log,$(TOP_ENV) DENSITY=0.50)
+	$(call run_stage,flow/scripts/place.tcl,$(TOP)/3_3_place.log,$(TOP_ENV) DENSITY=0.30)
 
 $(TOP)/5_1_groute.odb: $(TOP)/4_1_cts.odb $(call stamp,top-groute,flow/scripts/groute.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl flow/vellum_mde/post_groute.tcl)
 	$(call run_corner_stage,flow/scripts/groute.tcl,$(TOP)/5_1_groute.log,$(TOP_ENV) GROUTE_SOURCE=4_1_cts CORNERS="WC BC")
@@ -213,7 +217,12 @@ $(SLICE)/4_1_cts.odb: $(SLICE)/3_3_place.odb $(call stamp,slice-cts,flow/scripts
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_groute.odb $(call stamp,slice-route,flow/scripts/route.tcl)
 	$(call run_corner_stage,flow/scripts/route.tcl,$(SLICE)/5_2_route.log,$(SLICE_ENV) CORNERS="WC BC" ROUTE_THREADS=8)
 
-$(SLICE)/6_final.odb: $(SLICE)/5_2_route.odb $(call stamp,slice-final,flow/scripts/finish.tcl flow/scripts/figures.tcl)
+# Hold misses left after routing are repaired on the routed database, and
+# only the nets that the repair changed are routed again.
+$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call stamp,slice-eco,flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl)
+	$(call run_corner_stage,flow/scripts/eco.tcl,$(SLICE)/5_3_eco.log,$(SLICE_ENV) CORNERS="WC BC" ROUTE_THREADS=8)
+
+$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(call stamp,slice-final,flow/scripts/finish.tcl flow/scripts/figures.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(SLICE)/6_final.log,$(SLICE_ENV) CORNERS="WC BC")
 
 # The GDS merges the kit's cell layouts into the routed DEF. The SRAMs have no
@@ -229,9 +238,10 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(SLICE)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/6_gds.log
 
-.PHONY: slice-cts slice-route slice-final slice-gds slice-signoff
+.PHONY: slice-cts slice-route slice-eco slice-final slice-gds slice-signoff
 slice-cts:     $(SLICE)/4_1_cts.odb
 slice-route:   $(SLICE)/5_2_route.odb
+slice-eco:     $(SLICE)/5_3_eco.odb
 slice-final:   $(SLICE)/6_final.odb
 slice-gds:     $(SLICE)/6_final.gds
 
@@ -248,7 +258,10 @@ $(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb $(call stamp,top-cts,flow/vellum_mde/ct
 $(TOP)/5_2_route.odb: $(TOP)/5_1_groute.odb $(call stamp,top-route,flow/scripts/route.tcl)
 	$(call run_corner_stage,flow/scripts/route.tcl,$(TOP)/5_2_route.log,$(TOP_ENV) CORNERS="WC BC" ROUTE_THREADS=6)
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(call stamp,top-final,flow/scripts/finish.tcl flow/scripts/figures.tcl)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(call stamp,top-eco,flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl)
+	$(call run_corner_stage,flow/scripts/eco.tcl,$(TOP)/5_3_eco.log,$(TOP_ENV) CORNERS="WC BC" ROUTE_THREADS=6)
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(call stamp,top-final,flow/scripts/finish.tcl flow/scripts/figures.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(TOP)/6_final.log,$(TOP_ENV) CORNERS="WC BC")
 
 # The block GDS merges the slice layout and the kit's cell layouts into the
@@ -260,9 +273,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	    -rd in_files="$(KIT_GDS) $(SLICE)/6_final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(TOP)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/6_gds.log
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 top-cts:       $(TOP)/4_1_cts.odb
 top-route:     $(TOP)/5_2_route.odb
+top-eco:       $(TOP)/5_3_eco.odb
 top-final:     $(TOP)/6_final.odb
 top-gds:       $(TOP)/6_final.gds
 

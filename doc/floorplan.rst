@@ -524,8 +524,18 @@ Clock tree, repair  4_1_cts.odb             flow/scripts/cts.tcl (slice),
 Global route,       5_1_groute.odb          flow/scripts/groute.tcl
 repair
 Detailed route      5_2_route.odb           flow/scripts/route.tcl
+Hold repair, route  5_3_eco.odb             flow/scripts/eco.tcl
 Fill, extraction    6_final.odb             flow/scripts/finish.tcl
 =================== ======================= ==================================
+
+Global placement reads the placed pins and is routability-driven, with the
+global router's congestion and the route reserves of the global-route stage
+at the slice, and with the default estimate at the block. The block's target
+density is 0.3, since its cells fill only 12% of the spine and channel and
+at 0.5 they packed around the centre. Timing-driven placement is off,
+because it crashed in its second repair on the slice. The hold repair after
+routing buffers the remaining scan inputs directly, since repair_timing
+leaves a scan input whose flop also drives a path with little setup slack.
 
 The block is synthesized with the slice as a hardened macro, whose LEF comes
 from the placed slice (write_abstract_lef) and whose Liberty is written for

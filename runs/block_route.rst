@@ -209,3 +209,39 @@ stage-1 fence, where archive bits drop from M6 into the fence beside the
 block's other logic: 95 shorts and 95 end-of-line keep-outs on M4, 58 M6
 spacing and 40 V3 cut spacing among the largest groups, with archive nets in
 353 of the sources.
+
+8 Placement Density of the Block
+================================
+
+The block was placed again on commit ad8e972's flow, whose placer now reads
+the pins and is routability-driven (runs/slice_freeze.rst, section 5), on
+the slice's tree-stage views. Its cells take 12% of the free area of the
+spine and channel (minimum feasible density 0.12), but at the target
+density of 0.5 the placer packed them around the centre. Counted in 5 um
+squares from the global-route guides, the spine just west of the stage-1
+fences (x = 225 to 235 um, y = 215 to 250 um) held 700 to 790 cell pins a
+square, with the ring station, the map former and the core link, and the
+most guide length of the block on M2 to M5, 8 to 13 times the median.
+
+At a target density of 0.3 the peaks fell and setup at global route
+improved, as the following table gives. Both runs reroute the archive nets
+on M6 and M7 after the global route, and the setup figures are from before
+that reroute.
+
+==============================  ===============  ===============
+Item                            Density 0.5      Density 0.3
+==============================  ===============  ===============
+Placement WNS (SS)              +8.7 ps          -19.0 ps
+Tree setup (SS) / hold (FF)     -30.8 / +5.1 ps  -45.4 / +5.0 ps
+Global route setup SS / FF      -156.9 / -22.9   -115.5 / +21.9
+Global route hold SS / FF       +17.3 / +5.5     +9.2 / +4.8
+Peak guide length M2 / M4       984 / 468 um     733 / 360 um
+Peak guide length M3 / M5       804 / 294 um     554 / 286 um
+==============================  ===============  ===============
+
+Detailed routing of the density-0.3 block on 6 threads fell from 9,529
+violations after pass 0 (14,526 in section 7) to 920, 493, 107 and 89 after
+passes 1 to 4. In pass 5 the router grew from 12 to 25 GB and the kernel
+stopped it for lack of memory while the slice's hold repair ran beside it,
+so this run has no routed database. The block must in any case be rebuilt
+from its tree on the slice's final views.

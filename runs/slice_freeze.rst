@@ -130,12 +130,68 @@ Three changes were tried on the same tree-stage database.
   against 47,786 and 18,223 before. It was stopped, and that stage was
   removed.
 
-The padding now comes before the full global route (``flow/mde_slice/
-pre_groute.tcl``, commit 2da96d1). That run's global route was still removing
-overflow after 33 extra passes (23 without the padding) when this record was
-written, so the padding may cost more than it saves.
+The padding was then moved before the full global route (commit 2da96d1).
+That run's global route was still removing overflow after 33 extra passes
+(23 without the padding) when its session ended, and the padding was removed
+with the placement change below, since its area came from the old placement.
 
-5 Figures
+5 Placement Driven by the Router
+================================
+
+Every placement above ran ``global_placement -skip_io``. The placer's log
+shows no timing-driven or routability-driven iteration in those runs: with
+``-skip_io`` the placer leaves out both modes without a warning, so every
+placement minimized wire length alone. The pins are placed by the floorplan,
+so ``-skip_io`` was dropped. The slice now places with the global router's
+own congestion and the route reserves of the global-route stage
+(``flow/mde_slice/pre_place.tcl``), and may pack other areas to 80%.
+
+The first such run, timing-driven as well, stopped in the placer's second
+timing-driven repair:
+
+.. code-block:: text
+
+   [INFO GPL-0100] Timing-driven iteration 2/2, virtual: false.
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+Timing-driven mode is therefore off, and the repair after placement closes
+timing. The routability-driven run took six router passes, inflated 3% of
+the cell area and could not reach the router's target:
+
+.. code-block:: text
+
+   [INFO GPL-0056] Minimum observed routing congestion: 1.0494
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   [INFO GPL-1012] Total routability artificial inflation: 350.19 (+3.01%)
+   place: 76819 cells, 2450 taps and endcaps
+   place: wns 1.2 ps, tns 0.0 ps
+
+The stages after it, on commit ad8e972's flow, compare with the first pass
+as follows.
+
+========================================  =============  =============
+Item                                      First pass     Router-driven
+========================================  =============  =============
+Placement WNS / TNS (SS)                  -13.5 / -94.9  +1.2 / 0.0
+Tree setup (SS) / hold (FF)               +9.8 / +5.8    +11.4 / +5.9
+Global route extra passes, overflow       23, 0          15, 0
+Global route setup (SS) after repair      -35.3 ps       -13.0 ps
+Global route hold (FF) after repair       -26.4 ps       -57.3 ps
+Detailed route, violations after pass 0   47,786         40,164
+Detailed route, violations after pass 1   18,223         11,995
+========================================  =============  =============
+
+The global route's worst hold paths are 28 scan inputs of
+``u_build.raw_tile``, whose flops hang behind the clock gate
+``u_build.u_raw_gate`` and are clocked about 125 ps after the flops that
+shift into them at FF. repair_timing left them (RSZ-0064), because it judges
+setup at the driving flop, whose output also feeds functional paths. The
+hold repair after routing (``flow/scripts/eco.tcl``) therefore puts buffers
+in front of each such scan input.
+
+6 Figures
 =========
 
 The table sums up the stages. Setup is at SS, hold at the worse of SS and
@@ -152,7 +208,7 @@ WNS hold               -           +5.8 ps     -26.4 ps
 Overflow               -           -           0
 =====================  ==========  ==========  ============
 
-6 Not Run
+7 Not Run
 =========
 
 No detailed route of the frozen slice has finished, so fill, extraction,

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/figures.tcl
 
 set ::clock_tree_built 1
-read_stage 5_2_route
+read_stage 5_3_eco
 
 set block [ord::get_db_block]
 
