@@ -335,6 +335,17 @@ $(SLICE)/congestion.png: $(SLICE)/4_1_cts.odb $(call stamp,slice-congestion,flow
 .PHONY: slice-congestion
 slice-congestion: $(SLICE)/congestion.png
 
+# Layout pictures of the final databases, for the run records
+$(SLICE)/6_final.png: $(SLICE)/6_final.odb flow/scripts/picture.tcl
+	$(SLICE_ENV) $(OPENROAD) flow/scripts/picture.tcl 2>&1 | tee $(SLICE)/picture.log
+
+$(TOP)/6_final.png: $(TOP)/6_final.odb flow/scripts/picture.tcl
+	$(TOP_ENV) $(OPENROAD) flow/scripts/picture.tcl 2>&1 | tee $(TOP)/picture.log
+
+.PHONY: slice-picture top-picture
+slice-picture: $(SLICE)/6_final.png
+top-picture:   $(TOP)/6_final.png
+
 # Flat timing of the block with the four slices at each corner and mode, one
 # sta session each, from both levels' final netlists and SPEF.
 FLAT         ?= $(BUILD)/flat_timing

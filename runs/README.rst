@@ -40,11 +40,45 @@ slice  placement    221 x 197   -13.5         -0.0949     -       -         -   
 slice  cts          221 x 197   +9.8          0.0         +5.8    -         -      23,224       slice_freeze.rst
 slice  groute       221 x 197   -35.3         -1.003      -26.4   0         -      23,482       slice_freeze.rst
 block  groute       498 x 415   -131.8        -           +1.8    0         -      -            block_route.rst
+slice  placement    221 x 197   +1.2          0.0         -       -         -      22,390       slice_freeze.rst
+slice  cts          221 x 197   +11.4         0.0         +5.9    -         -      23,233       slice_freeze.rst
+slice  groute       221 x 197   -13.0         -0.013      -57.3   0         -      23,393       slice_freeze.rst
+slice  route        221 x 197   -55.1         -3.142      -46.3   -         1      23,393       slice_freeze.rst
+slice  final        221 x 197   -20.9         -0.0936     +3.2    -         1      23,404       slice_freeze.rst
+block  placement    484 x 403   +8.7          0.0         -       -         -      -            block_route.rst
+block  groute       484 x 403   -156.9        -1.534      +5.5    0         -      -            block_route.rst
+block  placement    484 x 403   -19.0         -0.019      -       -         -      -            block_route.rst
+block  groute       484 x 403   -115.5        -1.813      +4.8    0         -      -            block_route.rst
+block  groute       484 x 403   -135.2        -2.922      -4.1    0         -      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and
 their IR drop in power_grid.rst. Hold is the worst of the slow and fast
 corners. The slice rows of 221 x 197 um are the frozen RTL on its
 220.848 x 196.56 um outline. The last block row is the old outline with the
-archive channel buffers. Detailed route and DRC figures of the frozen slice
-are not measured yet.
+archive channel buffers. The ten rows after it are the router-driven
+placement (commits ad8e972 and 218798d). The slice route row is the
+extracted first route, before the repair on the routed database, and the
+final row is after that repair and a second route. The block rows are the
+frozen outline at placement densities of 0.5 and 0.3 on the slice's
+tree-stage views, and the last one at 0.3 with its tree and global route on
+the final slice views; their global-route setup is from before the archive
+reroute.
+
+2 Generated Files
+=================
+
+The following files in this folder are written by tools, not by hand.
+
+=========================  ====================================================
+File                       Generator
+=========================  ====================================================
+signoff.csv                ``signoff run signoff/NAME.toml --record``
+slice_route.png            ``make slice-picture`` (flow/scripts/picture.tcl)
+block_route.png            ``save_image`` at the end of flow/scripts/groute.tcl
+slice_groute_congestion    ``make slice-congestion`` (flow/scripts/congestion.tcl)
+.png
+slice_place.png            ``save_image`` on an earlier placed slice, in a
+                           session outside the flow; no committed script
+                           writes it again
+=========================  ====================================================

@@ -245,3 +245,12 @@ passes 1 to 4. In pass 5 the router grew from 12 to 25 GB and the kernel
 stopped it for lack of memory while the slice's hold repair ran beside it,
 so this run has no routed database. The block must in any case be rebuilt
 from its tree on the slice's final views.
+
+The block was then rebuilt from its tree on the views of the final slice
+(its floorplan and placement kept from the tree-stage views, since the
+abstract's pins are the same), as the closing notes of the sign-off tool
+advise. After repair, before the archive reroute, its global route read
+-135.2 ps setup at SS and +11.3 ps at FF, with -4.1 ps and -2.5 ps of hold.
+Its detailed route on 6 threads fell from 9,376 violations after pass 0 to
+903, 497, 102 and 85 after passes 1 to 4, and to 54 after pass 11, and was
+still running when this record was written.

@@ -181,7 +181,17 @@ Global route setup (SS) after repair      -35.3 ps       -13.0 ps
 Global route hold (FF) after repair       -26.4 ps       -57.3 ps
 Detailed route, violations after pass 0   47,786         40,164
 Detailed route, violations after pass 1   18,223         11,995
+Detailed route, end                       282 after 20,  1 after 48,
+                                          stopped        43 minutes
 ========================================  =============  =============
+
+The detailed route on 8 threads fell to 1,084 violations after pass 3, 45
+after pass 5 and 1 after pass 8, and kept that one to pass 48. It is an M4
+spacing between ``norm_b_data[0]`` and the obstruction of
+``u_mem/u_estimates/u_macro`` at (204.02, 154.52) um, where the two stacked
+256x64 macros abut: the pin lies 48 nm above the lower macro's top edge,
+and every M4 approach to it passes within spacing of that edge. A gap
+between the two macros of the column is the fix, and needs a new floorplan.
 
 The global route's worst hold paths are 28 scan inputs of
 ``u_build.raw_tile``, whose flops hang behind the clock gate
@@ -189,29 +199,78 @@ The global route's worst hold paths are 28 scan inputs of
 shift into them at FF. repair_timing left them (RSZ-0064), because it judges
 setup at the driving flop, whose output also feeds functional paths. The
 hold repair after routing (``flow/scripts/eco.tcl``) therefore puts buffers
-in front of each such scan input.
+in front of each such scan input that repair_timing leaves there. On the
+extracted slice, repair_timing repaired them all, and that step added none.
+
+5.1 Repair on the Routed Slice
+------------------------------
+
+Extracted, the routed slice read -55.1 ps of setup at SS (214 endpoints,
+TNS -3.14 ns), with the worst path from ``u_mem/pix_memory[2]`` through an
+OR3x1 of 188 ps slew and a BUFx2 of 229 ps to the write data of
+calibration memory 2, and -46.3 ps of hold at FF (94 endpoints). Three tries
+of the repair stage failed before it ran through, and each left its lesson
+in the script.
+
+- Rerouting only the changed nets: 138 hold buffers and 425 nets to route
+  again, but the detailed router, given the routed database, broke the
+  connectivity of 20,815 nets that it had not been asked to touch
+  (``checkConnectivity break``). Every signal wire is now removed and the
+  whole slice is routed again in detail over the first guides.
+- Setup repair inside the incremental global route stopped on RSZ-0074
+  (``Failed to build tree from global routes``), and outside it crashed in
+  the router's callback on its first cell swap (signal 11 in
+  ``grt::GlobalRouter::addDirtyNet``). It now runs inside the incremental
+  route with only Vt swaps, sizing and pin swaps.
+
+The repair then read +5.5 ps setup (237 cells resized, 164 of them by Vt)
+and +5.0 ps hold (139 buffers) before the new route. The new detailed route
+ran as the first one did (39,605 violations after pass 0, 1 after pass 9,
+the same M4 spacing). Extracted again, the final slice reads as follows.
+
+.. code-block:: text
+
+   finish: WC setup wns -20.9 ps tns -93.6 ps, hold wns 12.2 ps tns 0.0 ps
+   finish: BC setup wns 131.7 ps tns 0.0 ps, hold wns 3.2 ps tns 0.0 ps
+   finish: WC clk mean latency 390.9 ps
+   finish: BC clk mean latency 238.5 ps
+
+The route after the repair gave back 26 ps of setup, since the repair saw
+the wires of the first route. No repair_design ran on the extracted slice,
+and sign-off counts its slew misses (section 6).
 
 6 Figures
 =========
 
-The table sums up the stages. Setup is at SS, hold at the worse of SS and
-FF.
+The table sums up the stages of the first pass (commit 16a69f7's flow) and
+of the router-driven pass (commits ad8e972 and 218798d). Setup is at SS,
+hold at the worse of SS and FF. The routed column is the first route,
+extracted, before the repair on the routed database.
 
-=====================  ==========  ==========  ============
-Item                   Placement   Tree        Global route
-=====================  ==========  ==========  ============
-Cells (no taps)        77,220      83,438      -
-Utilization            51.9%       53.7%       54.3%
-WNS setup              -13.5 ps    +9.8 ps     -35.3 ps
-TNS setup              -94.9 ps    0           -1,002.5 ps
-WNS hold               -           +5.8 ps     -26.4 ps
-Overflow               -           -           0
-=====================  ==========  ==========  ============
+=====================  ==========  ==========  ============  ==========  ==========
+Item                   Placement   Tree        Global route  Routed      Final
+=====================  ==========  ==========  ============  ==========  ==========
+First pass WNS setup   -13.5 ps    +9.8 ps     -35.3 ps      -           -
+First pass WNS hold    -           +5.8 ps     -26.4 ps      -           -
+Cells (no taps)        76,819      84,279      -             -           86,061
+Design area            22,390 um2  23,233 um2  23,393 um2    23,393 um2  23,404 um2
+Utilization            51.7%       53.7%       54.0%         54.0%       54.07%
+WNS setup              +1.2 ps     +11.4 ps    -13.0 ps      -55.1 ps    -20.9 ps
+TNS setup              0           0           -13.0 ps      -3,142 ps   -93.6 ps
+WNS hold               -           +5.9 ps     -57.3 ps      -46.3 ps    +3.2 ps
+Overflow               -           -           0             -           -
+Routing violations     -           -           -             1           1
+=====================  ==========  ==========  ============  ==========  ==========
+
+The final utilization, SLVT share (835 of 86,061 cells, 0.97%) and
+port-register spread (-12.5 to +83.6 ps of the mean at SS) come from
+``make check-targets``. ``make scan-sim`` shifted a pattern through the four
+chains (12,170 flops) of the final netlist.
 
 7 Not Run
 =========
 
-No detailed route of the frozen slice has finished, so fill, extraction,
-the GDS, the views of the routed slice and the slice's sign-off run are not
-reached here. The SRAM models are typical-only, so every slack
-above that involves an SRAM is an estimate.
+The slice has not been repaired for slew on its extracted parasitics, and
+its port-register skew, clock slew and IR drop misses (section 8) have no
+fix yet. The SRAM models are typical-only, so every slack above that
+involves an SRAM is an estimate.

@@ -14,22 +14,21 @@ red-black sweeps that couple each pixel to its neighbors. The block
 former, a control-ring station and a four-stage pass-through of a 512-bit
 archive bus.
 
-![Routed block, first pass: four slice abstracts, the spine and channel, and the archive halves on M6 over the slices (runs/block_route.rst)](runs/block_route.png)
+![Routed slice: the SRAM row at the top, the logic band below (runs/slice_freeze.rst)](runs/slice_route.png)
 
 The design is **not signed off**. The RTL, bench and model are complete,
-pass, and are frozen. The frozen slice (220.848 x 196.56 um) has a clock tree
-and a global route without overflow. Its first detailed route stopped at 282
-violations after 20 passes and four hours, all but one in one area of
-operand select trees; the cells there are now spread before the global
-route, and no detailed route of the frozen slice has finished. The block of
-the frozen outline (483.744 x 403.12 um) is placed and has a clock tree and a
-global route on views of the slice's tree stage. Its archive nets are routed
-again alone on M6 and M7 after the global route, because routed with the
-other nets half of the bits left their tracks and broke the slew limit. Its
-detailed route had not finished either. The block's first sign-off run, on
-the earlier RTL and outline, failed on archive stage 1, port-register skew,
-slew and the missing slice GDS. GDS, DRC, LVS, flat timing and the sign-off
-runs of the frozen design are open.
+pass, and are frozen. The frozen slice (220.848 x 196.56 um) is routed, has
+a GDS and hand-off views, and has had its first full sign-off run. That run
+left open setup (-20.9 ps at SS), data and clock slew, the skew of one port
+register, the static IR drop and one M4 spacing violation at the seam of its
+two stacked 256x64 SRAMs.
+Placement became routability-driven once the placer was found to have
+ignored that mode, and the slice's detailed route then finished in 43
+minutes, against over four hours unfinished before. The block of the frozen
+outline (483.744 x 403.12 um) is placed at a target density of 0.3, has a
+clock tree and a global route, and its archive nets are routed again alone
+on M6 and M7 after the global route. Its detailed route has not finished,
+so the block GDS, its sign-off run and flat timing are open.
 
 ## RTL freeze
 
@@ -52,20 +51,21 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `make ci` on a clean clone of 5591f5b, `runs/mutants.rst` |
 | Slice cells | 26,000 planned (sign-off allows 1.5 x 52,000) | 73,978 at synthesis, 80,228 placed with taps | `make ci` on a clean clone of 5591f5b, `runs/slice_area.rst`; `signoff --only size` passes |
 | Block cells | 16,000 planned | 18,879 at synthesis, 20,705 placed | `runs/block_place.rst`, commit 94f8379 |
-| Slice setup at placement (SS) | worst slack at least -44 ps | -13.5 ps, TNS -94.9 ps (frozen outline) | `runs/slice_freeze.rst`, commit 16a69f7 |
+| Slice setup at placement (SS) | worst slack at least -44 ps | +1.2 ps, TNS 0 (routability-driven placement) | `runs/slice_freeze.rst` section 5, flow of ad8e972 |
 | Block setup at placement (SS) | worst slack at least -44 ps | +9.9 ps (frozen outline); -30.6 ps setup, +5.7 ps hold after the tree | block stages of ed7d97f on the slice's tree-stage views |
-| Slice after clock tree | setup and hold met | +9.8 ps setup (SS), +5.8 ps hold (FF); SRAM clocks 25 to 61 ps ahead of their registers | `runs/slice_freeze.rst`, commit 16a69f7 |
-| Slice global route | no overflow | 0 overflow; -35.3 ps setup (SS), -26.4 ps hold (FF) after repair | `runs/slice_freeze.rst`, commit 16a69f7; older picture `runs/slice_groute_congestion.png` |
-| Slice utilization | 54% final | 51.9% placed, 53.7% after the tree, 54.3% after global route | `scripts/check_floorplan.tcl`, stage logs, `runs/slice_freeze.rst` |
+| Slice after clock tree | setup and hold met | +11.4 ps setup (SS), +5.9 ps hold (FF) | `runs/slice_freeze.rst` section 5, flow of ad8e972 |
+| Slice global route | no overflow | 0 overflow after 15 extra passes; -13.0 ps setup (SS), -57.3 ps hold (FF, 28 scan inputs) after repair | `runs/slice_freeze.rst` section 5, flow of ad8e972 |
+| Slice utilization | 54% final | 54.07% on the final slice (cells 12,168 um2, SRAMs 11,236 um2, core 43,282 um2) | `make check-targets`, flow of 218798d |
 | Channel, outline | at most 12 um, 1.2:1 | 10 um; 483.744 x 403.12 um (1.2:1) fixed at RTL freeze | block floorplan of ed7d97f |
-| SLVT share | at most 28% | 0.2% of the placed frozen slice | `scripts/check_floorplan.tcl` |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | 0.87% VDD, 1.01% VSS at the workload's activity (placed slice of the frozen RTL, placed block of the old outline) | `scripts/check_ir.tcl`, `runs/own_checks.rst` |
-| Scan chains | every chain shifts | 4 slice and 20 block chains return their patterns (placed netlists) | `make scan-sim` |
+| SLVT share | at most 28% | 0.97% of the final slice (835 of 86,061 cells) | `make check-targets`, flow of 218798d |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | final slice: sign-off reads 1.27% VDD and 13.1% VSS (miss, not yet diagnosed); `scripts/check_ir.tcl` reads 0.31% and 0.33% on the same database; block not final | `signoff run` and `make check-targets` on the final slice, flow of 218798d |
+| Scan chains | every chain shifts | 4 slice chains (final netlist) and 20 block chains (placed netlist) return their patterns | `make scan-sim`, flow of 218798d |
 | Reset | no control output unknown | passes for each reset and both | `make reset-sim` |
 | Block after routing (SS / FF) | setup and hold met | setup -74.4 / -12.6 ps, hold -56.4 / -17.6 ps; 0 routing violations | `runs/block_route.rst`, stages of 72f0303 |
-| Block global route, frozen outline (SS / FF) | setup and hold met | after repair, before the archive reroute: -157.5 / -108.2 ps setup, +12.7 / +4.0 ps hold; archive nets rerouted on M6 and M7 with no overflow; detailed route at 285 violations after pass 13, not finished | `runs/block_route.rst` section 7, flow of 87fa110 on the slice's tree-stage views |
-| Block sign-off | SIGNOFF PASS | FAIL: slack, clocks, electrical, routing, structure, crossings; no slice GDS | `runs/block_route.rst` |
-| Slice detailed route, GDS, DRC, LVS, flat timing | see the specification | first route stopped at 282 violations after 20 passes (4 h 9 min, 8 threads), not finished; spread after the global route made it worse (95,251 after pass 0) and was removed | `runs/slice_freeze.rst` section 4, flows of 16a69f7 and 87fa110 |
+| Block global route, frozen outline (SS / FF) | setup and hold met | placed at density 0.3, tree and global route on the final slice views: after repair, before the archive reroute, -135.2 / +11.3 ps setup and -4.1 / -2.5 ps hold; detailed route running at landing | `runs/block_route.rst` section 8, flow of 218798d |
+| Block sign-off | SIGNOFF PASS | not run on the frozen design: the block is not routed; the first run, on the earlier RTL and outline, failed | `runs/block_route.rst` |
+| Slice detailed route, GDS, DRC, LVS | see the specification | routed in 43 minutes, 1 M4 spacing violation at the seam of the stacked 256x64 SRAMs after 48 passes; routed again after the repair with the same one; DRC passes (92 of 460 windows sampled), LVS passes | `runs/slice_freeze.rst` section 5, `signoff run` on the final slice, flow of 218798d |
+| Flat timing | no slice port path worse than its budget | not run: the block is not routed | `make flat-timing` |
 
 ## Layout of the repository
 
