@@ -252,5 +252,26 @@ abstract's pins are the same), as the closing notes of the sign-off tool
 advise. After repair, before the archive reroute, its global route read
 -135.2 ps setup at SS and +11.3 ps at FF, with -4.1 ps and -2.5 ps of hold.
 Its detailed route on 6 threads fell from 9,376 violations after pass 0 to
-903, 497, 102 and 85 after passes 1 to 4, and to 54 after pass 11, and was
-still running when this record was written.
+903, 497, 102 and 85 after passes 1 to 4, 54 after pass 11, 22 after pass
+22 and none after pass 36, in 49.5 minutes (peak 25 GB), with no antenna
+violation.
+
+Extracted in the repair stage (``flow/scripts/eco.tcl``), the routed block
+reads as follows.
+
+.. code-block:: text
+
+   eco: routed, WC setup wns 38.1 ps tns 0.0 ps, hold wns -28.6 ps tns -1329.1 ps
+   eco: routed, BC setup wns 152.7 ps tns 0.0 ps, hold wns -20.2 ps tns -574.8 ps
+   [INFO RSZ-0046] Found 186 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+
+Setup is met at both corners, with the archive nets on M6 and M7. The worst
+hold path runs from ``arc_in_data[275]`` to ``u_arc_hi_stage1/data_out[19]``:
+the archive input nets are don't-touch, so repair_timing cannot put a
+buffer on them, and 13 buffers elsewhere left the miss as it was. That
+stage was stopped in its new detailed route, so the block has no repaired
+database, no GDS and no sign-off run yet. The archive inputs' hold needs
+its own fix, for example a delay cell inside the stage-1 fence ahead of
+each flop, or stage-1 clocks taken earlier against the 38 ps of setup.

@@ -237,7 +237,7 @@ the same M4 spacing). Extracted again, the final slice reads as follows.
 
 The route after the repair gave back 26 ps of setup, since the repair saw
 the wires of the first route. No repair_design ran on the extracted slice,
-and sign-off counts its slew misses (section 6).
+and sign-off counts its slew misses (section 7).
 
 6 Figures
 =========
@@ -267,10 +267,52 @@ port-register spread (-12.5 to +83.6 ps of the mean at SS) come from
 ``make check-targets``. ``make scan-sim`` shifted a pattern through the four
 chains (12,170 flops) of the final netlist.
 
-7 Not Run
+7 Sign-Off Run
+==============
+
+``signoff run signoff/mde_slice.toml --record`` on the final slice ended as
+follows, after its pending rows were brought up to date (a first run an hour
+before gave the same figures, and failed only on rows that no longer
+matched a miss).
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 2409 s
+   OPEN  ir           0 of 2 items passed, 1665 s
+   OPEN  slack        35 of 36 items passed, 1101 s
+   OPEN  clocks       11 of 16 items passed, 1807 s
+   OPEN  electrical   7 of 13 items passed, 1100 s
+   SIGNOFF OPEN mde_slice (not signed off): 22 passed; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Bench, coverage, mutants, gate simulation, equivalence, crossings,
+structure, placement, macros, grid, power, LVS, DRC, corners, parasitics and
+the constraint checks pass. DRC ran on 92 of the die's 460 windows, and LVS
+traced metal to the cells' pins, since the kit has no LVS deck. The open
+items, with their figures, are:
+
+=============  ==============================================================
+Check          Figure
+=============  ==============================================================
+routing        1 M4 spacing violation at the seam of the stacked 256x64 SRAMs
+ir             VDD 1.27%, VSS 13.1% (91.6 mV at ``u_mem/u_normal_b/u_macro``)
+               against 1.0%
+slack          setup -20.9 ps at SS, 22 endpoints, TNS -93.6 ps
+clocks         port-register skew 83.6 ps against 44.4 ps at
+               ``u_build.raw_sensitivity1[70]``; clock slew 173 ps at TT
+               against 60 ps on two ``raw_tile`` clock pins
+electrical     658 pins over the 0.32 ns slew limit at SS, 114 at TT, 72 at FF
+=============  ==============================================================
+
+The port-register skew and the clock slew both sit on the branch behind
+the clock gate ``u_build.u_raw_gate``, an ICGx1 whose output took about
+100 ps at FF. ``scripts/check_ir.tcl`` reads 0.31% and 0.33% on the same
+database, so it and sign-off disagree on the SRAM currents or their supply
+path; this is not yet diagnosed.
+
+8 Not Run
 =========
 
 The slice has not been repaired for slew on its extracted parasitics, and
-its port-register skew, clock slew and IR drop misses (section 8) have no
+its port-register skew, clock slew and IR drop misses (section 7) have no
 fix yet. The SRAM models are typical-only, so every slack above that
 involves an SRAM is an estimate.

@@ -27,8 +27,9 @@ ignored that mode, and the slice's detailed route then finished in 43
 minutes, against over four hours unfinished before. The block of the frozen
 outline (483.744 x 403.12 um) is placed at a target density of 0.3, has a
 clock tree and a global route, and its archive nets are routed again alone
-on M6 and M7 after the global route. Its detailed route has not finished,
-so the block GDS, its sign-off run and flat timing are open.
+on M6 and M7 after the global route. Its detailed route is clean and meets
+setup, but misses hold at the archive stage-1 inputs, so the block GDS, its
+sign-off run and flat timing are open.
 
 ## RTL freeze
 
@@ -62,7 +63,8 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Scan chains | every chain shifts | 4 slice chains (final netlist) and 20 block chains (placed netlist) return their patterns | `make scan-sim`, flow of 218798d |
 | Reset | no control output unknown | passes for each reset and both | `make reset-sim` |
 | Block after routing (SS / FF) | setup and hold met | setup -74.4 / -12.6 ps, hold -56.4 / -17.6 ps; 0 routing violations | `runs/block_route.rst`, stages of 72f0303 |
-| Block global route, frozen outline (SS / FF) | setup and hold met | placed at density 0.3, tree and global route on the final slice views: after repair, before the archive reroute, -135.2 / +11.3 ps setup and -4.1 / -2.5 ps hold; detailed route running at landing | `runs/block_route.rst` section 8, flow of 218798d |
+| Block route, frozen outline (SS / FF) | setup and hold met | placed at density 0.3, tree and global route on the final slice views; detailed route with 0 violations after 36 passes; extracted: setup +38.1 / +152.7 ps, hold -28.6 / -20.2 ps (186 endpoints, archive stage-1 inputs, whose nets are don't-touch) | `runs/block_route.rst` section 8, flow of 218798d |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; open are routing (1 violation), ir (VDD 1.27%, VSS 13.1%), slack (setup -20.9 ps at SS), clocks (one port register 83.6 ps off, clock slew 173 ps at TT) and electrical (658 slew misses at SS) | `signoff run signoff/mde_slice.toml --record` on the final slice, flow of 218798d; `runs/signoff.csv` |
 | Block sign-off | SIGNOFF PASS | not run on the frozen design: the block is not routed; the first run, on the earlier RTL and outline, failed | `runs/block_route.rst` |
 | Slice detailed route, GDS, DRC, LVS | see the specification | routed in 43 minutes, 1 M4 spacing violation at the seam of the stacked 256x64 SRAMs after 48 passes; routed again after the repair with the same one; DRC passes (92 of 460 windows sampled), LVS passes | `runs/slice_freeze.rst` section 5, `signoff run` on the final slice, flow of 218798d |
 | Flat timing | no slice port path worse than its budget | not run: the block is not routed | `make flat-timing` |
