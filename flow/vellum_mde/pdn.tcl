@@ -55,10 +55,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The mesh drops onto the slices' M5 pins over the logic bands, with the same
 # two-row stacks, and onto their M6 pins over the SRAM rows wherever an M8
-# strap covers one.
+# strap covers one. There M6 and M8 run parallel, so the stack's M7 pad would
+# be as wide as the macro, and M7 may be at most 640 nm wide. Eight columns
+# of single cuts at the 78 nm cut pitch make it 578 nm. The kit's wide V6 bar
+# is kept out, because at that pitch its 288 nm cuts overlap.
 define_pdn_grid -name slices -macro -cells mde_slice -grid_over_pg_pins
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
-add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch {0.078 0.078} -max_columns 8 \
+    -dont_use_vias M7_M6widePWR1p152
 
 pdngen
 
