@@ -48,7 +48,11 @@ if {$with_tree} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDFL* ICG*}]
     report_slacks "groute: before repair,"
 
-    repair_design
+    # Detailed routes come out longer than their global estimates. A slice
+    # repaired here without margin ended with 591 pins over the slew limit at
+    # SS, so the repair aims 20% inside the limits. It runs again after the
+    # timing repair, which left slew misses of its own.
+    repair_design -slew_margin 20 -cap_margin 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $level_dir/5_1_overflow_design.rpt
@@ -56,6 +60,7 @@ if {$with_tree} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 5 -skip_last_gasp
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    repair_design -slew_margin 20 -cap_margin 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $level_dir/5_1_overflow_timing.rpt
