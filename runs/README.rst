@@ -57,6 +57,9 @@ slice  cts          221 x 197   +10.6         0.0         +4.7    -         -   
 slice  groute       221 x 197   +4.5          0.0         +4.9    0         -      23,282       slice_freeze.rst
 slice  route        221 x 197   -95.9         -1.741      -4.1    -         0      23,282       slice_freeze.rst
 slice  final        221 x 197   +5.6          0.0         +3.8    -         0      23,295       slice_freeze.rst
+block  placement    484 x 403   -19.0         -0.019      -       -         -      -            block_route.rst
+block  cts          484 x 403   -43.2         -1.289      +5.0    -         -      -            block_route.rst
+block  groute       484 x 403   -186.4        -2.433      +5.2    0         -      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and
@@ -73,7 +76,9 @@ route on the final slice views; their global-route setup is from before the
 archive reroute. The last two block rows are that block routed and
 extracted, and after the repair stage of 2517f0e and its second route. The
 last five slice rows are the rebuild with the SRAM gap and the grid on the
-block's pitch (flow of cb28dba).
+block's pitch (flow of cb28dba). The last block rows are the block rebuilt
+from its floorplan on that slice's views (flow of 76fce65), with global-route
+setup from before the archive reroute.
 
 2 Generated Files
 =================

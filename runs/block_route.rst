@@ -365,3 +365,54 @@ constrained, exceptions, sdc, routing, power, lvs, gatesim, rtl, mutants and
 goals passed. LVS traces the metal to the cells' pins only, since the kit has
 no LVS deck. The own checks on the final block are in ``runs/own_checks.rst``
 and flat timing in ``runs/flat_timing.rst``.
+
+10 Block Rebuilt on the Final Slice Views
+==========================================
+
+The block was built again from its floorplan on the views of the rebuilt
+slice (flow of cb28dba, views with their mean-latency files), with the grid
+of commit 20498e9 and the global-route repair of commit 76fce65. This is the
+first block run of the place.tcl supply fix (efa4d65) and of the tree that
+reads the slice's mean latency (c9b8689).
+
+The grid's stacks onto the slices' SRAM-row pins had been made with the kit's
+wide V6 bar (288 nm cuts) at the 78 nm cut pitch given, so that the cuts
+overlapped, and with as many columns as the macro is wide. They are now
+eight columns of single cuts. An odb count of the M7 shapes of the grid
+(straps and via pads) gives:
+
+=====================  ====================  ====================
+Figure                 Grid of 4ec8182       Grid of 20498e9
+=====================  ====================  ====================
+M7 shapes              27,250                27,250
+Widest                 16,746 nm             578 nm
+Wider than 640 nm      2,104                 0
+=====================  ====================  ====================
+
+The feed points of the slice sources (``make power-sources``) did not
+change. The placement printed no ODB-0383, so the archive channel buffers now
+have their supplies. The tree now puts the block's clk registers at the
+slice pins' latency plus the view's mean, in place of the latest slice
+register:
+
+.. code-block:: text
+
+   cts: clk split at net3845, slice latency 355.1 ps, chain of 9 stages at 19.7 ps for 181.4 ps, tree alone 353.1 ps
+   cts: WC clk top mean 528.5 ps, slice pins 179.5 178.5 179.3 178.2 ps
+   cts: WC setup wns -43.2 ps tns -1288.9 ps, hold wns 16.9 ps tns 0.0 ps
+   cts: BC setup wns 71.9 ps tns 0.0 ps, hold wns 5.0 ps tns 0.0 ps
+
+The slice pins at 179.5 ps plus 355.1 ps give 534.6 ps, 6 ps after the
+block's mean, where the block of section 9 put its registers 125 ps late.
+The hold repair after the tree inserted 1,582 buffers on 992 endpoints. The
+global route has no overflow. Its repair found 117 slew misses with the 20%
+margin and 75 after the timing repair, nearly all on the don't-touch archive
+inputs, which the archive reroute then takes onto M6 and M7. The
+global-route setup below is from before that reroute, and its worst path is
+the archive input ``arc_in_data[246]`` with 297 ps of estimated wire delay:
+
+.. code-block:: text
+
+   groute: WC setup wns -186.4 ps tns -2433.2 ps, hold wns 13.4 ps tns 0.0 ps
+   groute: BC setup wns -47.5 ps tns -91.2 ps, hold wns 5.2 ps tns 0.0 ps
+   post_groute: 1539 archive nets routed on M6 and M7, guides M1 877 um, M2 1171 um, M3 1171 um, M4 1171 um, M5 2527 um, M6 241837 um, M7 38076 um

@@ -29,8 +29,11 @@ slice merged, its first full sign-off run, flat timing and the own checks.
 It misses setup and hold at the archive stage-1 inputs, slew on the same
 nets, and its balance against the slices (its registers are clocked 125 ps
 after the slices' at SS), and 513 of its port buffers had no supply
-connection. The fixes for these are in the flow but have not yet run, and
-the block must be rebuilt on the new slice views, whose supply pins moved.
+connection. The block is being rebuilt from its floorplan on the new slice
+views with those fixes and a grid without the M7 width violations: its tree
+now puts the block's registers 6 ps before the slices' mean, and its global
+route has no overflow (`runs/block_route.rst` section 10). It has not yet
+reached GDS or sign-off.
 
 ## RTL freeze
 
