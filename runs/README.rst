@@ -60,6 +60,7 @@ slice  final        221 x 197   +5.6          0.0         +3.8    -         0   
 block  placement    484 x 403   -19.0         -0.019      -       -         -      -            block_route.rst
 block  cts          484 x 403   -43.2         -1.289      +5.0    -         -      -            block_route.rst
 block  groute       484 x 403   -186.4        -2.433      +5.2    0         -      -            block_route.rst
+block  route        484 x 403   -             -           -       -         0      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and

@@ -416,3 +416,9 @@ the archive input ``arc_in_data[246]`` with 297 ps of estimated wire delay:
    groute: WC setup wns -186.4 ps tns -2433.2 ps, hold wns 13.4 ps tns 0.0 ps
    groute: BC setup wns -47.5 ps tns -91.2 ps, hold wns 5.2 ps tns 0.0 ps
    post_groute: 1539 archive nets routed on M6 and M7, guides M1 877 um, M2 1171 um, M3 1171 um, M4 1171 um, M5 2527 um, M6 241837 um, M7 38076 um
+
+The detailed route on 6 threads ended clean: 9,615 violations after pass 0,
+811 after pass 1, 55 after pass 11 and none after pass 33, in 52 minutes
+(peak 25.8 GB), with no antenna violation. The route stage reports no
+timing. The repair stage, fill, extraction, GDS and sign-off of this block
+have not run yet.

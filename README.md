@@ -32,8 +32,9 @@ after the slices' at SS), and 513 of its port buffers had no supply
 connection. The block is being rebuilt from its floorplan on the new slice
 views with those fixes and a grid without the M7 width violations: its tree
 now puts the block's registers 6 ps before the slices' mean, and its global
-route has no overflow (`runs/block_route.rst` section 10). It has not yet
-reached GDS or sign-off.
+route has no overflow, and its detailed route ended with no violation
+(`runs/block_route.rst` section 10). It has not yet been through the repair
+stage, GDS or sign-off.
 
 ## RTL freeze
 
