@@ -133,7 +133,7 @@ $(SLICE)/3_3_place.odb: $(SLICE)/3_1_scan.odb \
 
 # Global routing starts from the tree and repairs on the routed parasitics.
 $(SLICE)/5_1_groute.odb: $(SLICE)/4_1_cts.odb $(call stamp,slice-groute,flow/scripts/groute.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl)
-	$(call run_corner_stage,flow/scripts/groute.tcl,$(SLICE)/5_1_groute.log,$(SLICE_ENV) GROUTE_SOURCE=4_1_cts CORNERS="WC BC",$(SLICE_THREADS))
+	$(call run_corner_stage,flow/scripts/groute.tcl,$(SLICE)/5_1_groute.log,$(SLICE_ENV) GROUTE_SOURCE=4_1_cts GROUTE_HOLD_MARGIN=15 CORNERS="WC BC",$(SLICE_THREADS))
 	sed -n '/Final congestion report/,/^Total/p' $(SLICE)/5_1_groute.log > $(SLICE)/5_1_congestion.txt
 
 # Slice views: an abstract and one timing view a corner, each corner in a
@@ -203,8 +203,13 @@ $(TOP)/3_3_place.odb: $(TOP)/3_1_scan.odb \
                        $(call stamp,top-place,flow/scripts/place.tcl flow/vellum_mde/pre_place.tcl flow/scripts/stitch.tcl flow/scripts/fence_ports.tcl constraints/vellum_mde.sdc)
 	$(call run_stage,flow/scripts/place.tcl,$(TOP)/3_3_place.log,$(TOP_EARLY_ENV) DENSITY=0.30,$(TOP_THREADS))
 
+# The block's global-route hold repair aims 5 ps inside the limit, not the
+# slice's 15. Before that repair the block holds +4.8 ps at SS and +2.3 ps at
+# FF, and the 15 ps margin gave 1,885 buffers at the archive stage fences,
+# where 69 of the detailed route's last 114 violations lay. The block's
+# repair stage on the final slice views repairs what extraction shows.
 $(TOP)/5_1_groute.odb: $(TOP)/4_1_cts.odb $(call stamp,top-groute,flow/scripts/groute.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl flow/vellum_mde/post_groute.tcl)
-	$(call run_corner_stage,flow/scripts/groute.tcl,$(TOP)/5_1_groute.log,$(TOP_EARLY_ENV) GROUTE_SOURCE=4_1_cts CORNERS="WC BC",$(TOP_THREADS))
+	$(call run_corner_stage,flow/scripts/groute.tcl,$(TOP)/5_1_groute.log,$(TOP_EARLY_ENV) GROUTE_SOURCE=4_1_cts GROUTE_HOLD_MARGIN=5 CORNERS="WC BC",$(TOP_THREADS))
 	sed -n '/Final congestion report/,/^Total/p' $(TOP)/5_1_groute.log > $(TOP)/5_1_congestion.txt
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-groute
@@ -233,13 +238,14 @@ endef
 $(SLICE)/4_1_cts.odb: $(SLICE)/3_3_place.odb $(call stamp,slice-cts,flow/scripts/cts.tcl flow/scripts/clock_repeaters.tcl flow/scripts/figures.tcl constraints/mde_slice.sdc)
 	$(call run_corner_stage,flow/scripts/cts.tcl,$(SLICE)/4_1_cts.log,$(SLICE_ENV) CORNERS="WC BC",$(SLICE_THREADS))
 
-$(SLICE)/5_2_route.odb: $(SLICE)/5_1_groute.odb $(call stamp,slice-route,flow/scripts/route.tcl)
-	$(call run_corner_stage,flow/scripts/route.tcl,$(SLICE)/5_2_route.log,$(SLICE_ENV) CORNERS="WC BC" ROUTE_THREADS=$(SLICE_THREADS),$(SLICE_THREADS))
+# The slice's repair stage runs in the detailed route's session, so that the
+# router keeps its routes and routes again only the nets that the repair
+# changes. Both databases are kept if the repair fails.
+$(SLICE)/5_2_route.odb $(SLICE)/5_3_eco.odb &: $(SLICE)/5_1_groute.odb \
+        $(call stamp,slice-route,flow/scripts/route.tcl flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl)
+	$(call run_corner_stage,flow/scripts/route.tcl,$(SLICE)/5_2_route.log,$(SLICE_ENV) CORNERS="WC BC" ROUTE_THREADS=$(SLICE_THREADS) ROUTE_ECO=1,$(SLICE_THREADS))
 
-# Hold misses left after routing are repaired on the routed database, and
-# only the nets that the repair changed are routed again.
-$(SLICE)/5_3_eco.odb: $(SLICE)/5_2_route.odb $(call stamp,slice-eco,flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl)
-	$(call run_corner_stage,flow/scripts/eco.tcl,$(SLICE)/5_3_eco.log,$(SLICE_ENV) CORNERS="WC BC" ROUTE_THREADS=$(SLICE_THREADS),$(SLICE_THREADS))
+.PRECIOUS: $(SLICE)/5_2_route.odb $(SLICE)/5_3_eco.odb
 
 $(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(call stamp,slice-final,flow/scripts/finish.tcl flow/scripts/figures.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(SLICE)/6_final.log,$(SLICE_ENV) CORNERS="WC BC",$(SLICE_THREADS))

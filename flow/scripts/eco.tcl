@@ -5,8 +5,14 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/figures.tcl
 
-set ::clock_tree_built 1
-read_stage 5_2_route
+# The stage runs either in the detailed route's own session (route.tcl sets
+# eco_in_session), where the router still holds its routes and takes up only
+# the nets that change, or in a session of its own on the routed database.
+set in_session [info exists eco_in_session]
+if {!$in_session} {
+    set ::clock_tree_built 1
+    read_stage 5_2_route
+}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -209,31 +215,39 @@ if {[file exists $post_groute]} {
     set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
-# Every signal wire is removed, and the whole level is routed again in detail
-# over the guides of the first global route and the new guides of the
-# changed nets. With only the changed nets' wires removed (435 nets on the
-# slice), the detailed router still assigned tracks to every guide and read
-# 1,918,619 violations halfway through its first pass, against 32,492 for
-# the whole slice's first route, and was stopped (Slice Back End of the
-# Frozen RTL, section 14). The wires go only after the incremental global
+# A router that starts in a new session routes every net that has a guide
+# again and cannot keep the wires that it reads. With only the changed nets'
+# wires removed (435 nets on the slice), it assigned tracks to every guide
+# and read 1,918,619 violations halfway through its first pass; with the
+# guides of the kept nets cleared as well, it broke those nets apart
+# (checkConnectivity errors on untouched nets) and read 4,230,706 (Slice
+# Back End of the Frozen RTL, sections 14 and 15). In a session of its own
+# the stage therefore removes every signal wire and routes the whole level
+# again over the guides. The wires go only after the incremental global
 # route has ended: removed before it, the slice's incremental route stayed
-# in maze routing for over 28 minutes (section 13).
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+# in maze routing for over 28 minutes (section 13). In the route's session
+# the router follows the database's changes itself, and every wire stays.
+if {!$in_session} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
     }
+    puts "eco: wires of $removed nets removed, [expr {[clock seconds] - $stage_start}] s into the repair"
 }
-puts "eco: wires of $removed nets removed, [expr {[clock seconds] - $stage_start}] s into the repair"
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
+set_thread_count $::env(ROUTE_THREADS)
+set route_start [clock seconds]
 detailed_route -output_drc $level_dir/5_3_eco_drc.rpt -verbose 1
+puts "eco: detailed route [expr {[clock seconds] - $route_start}] s"
 
 check_antennas -report_file $level_dir/5_3_eco_antennas.rpt
 if {![design_is_routed]} {

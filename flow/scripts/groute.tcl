@@ -86,7 +86,8 @@ if {$with_tree} {
     # percentile and 11 ps of hold at the 99th. SRAM inputs lost 42 ps at the
     # median and 75 ps at the 95th, because their detailed routes through the
     # pin gaps run longer than the guides, so their clock pins carry 45 ps
-    # more setup uncertainty while the repair runs.
+    # more setup uncertainty while the repair runs. The hold margin is the
+    # level's own (GROUTE_HOLD_MARGIN in the Makefile).
     set sram_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match fakeram* [[$inst getMaster] getName]]} {
@@ -104,7 +105,7 @@ if {$with_tree} {
     # clock the global route makes about 100 ps later than the tree stage
     # estimated (Slice Back End of the Frozen RTL, section 13). What is left
     # at the cap is repaired after the detailed route.
-    if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
+    if {[catch {repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN) -max_buffer_percent 10} message]} {
         if {![string match *RSZ-0060* $message]} {
             error $message
         }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# route.tcl               Detailed route and antenna check
+# route.tcl               Detailed route, antenna check and repair
 # ==============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
@@ -38,3 +38,15 @@ report_design_area
 puts "route: [drt::detailed_route_num_drvs] violations"
 
 write_stage 5_2_route
+
+# ------------------------------------------------------------------------------
+# Repair in the same session
+# ------------------------------------------------------------------------------
+
+# A level whose repair stage follows at once on the same views runs it here,
+# while the router still holds the routes, so that only changed nets are
+# routed again.
+if {[info exists ::env(ROUTE_ECO)] && $::env(ROUTE_ECO)} {
+    set eco_in_session 1
+    source $::env(FLOW_DIR)/scripts/eco.tcl
+}
