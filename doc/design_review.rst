@@ -1,19 +1,20 @@
 .. ===========================================================================
-.. design_review.rst  Review findings on the plan and their fixes
+.. design_review.rst  Review findings on the specification and their fixes
 .. ===========================================================================
 
-==========================
+========================
 Vellum-MDE Design Review
-==========================
+========================
 
 1 Method
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who read only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only the faults that
-they could show, each with its failing case. The plan was changed for each
-finding. A second review of the revised plan found five more cases, which
+The specification, with its floorplan and clocking, was reviewed before any
+design work by reviewers who had no part in it and who read only the
+requirements and the specification. They worked concrete cases through it,
+recomputed its budgets and reported only the faults that they could show,
+each with its failing case. The specification was changed for each finding.
+A second review of the revised specification found five more cases, which
 were fixed in the same way. Later changes to the architecture get the same
 review.
 
@@ -22,8 +23,8 @@ run, script or sign-off run that covers it. Runs of the testbench are named
 by their arguments (``test=workload``). Their results are kept in the run
 records.
 
-2 Findings on the Plan
-======================
+2 Findings on the Specification
+===============================
 
 The first review gave the nine findings below.
 
@@ -80,8 +81,8 @@ No.  Failing case                                  Severity  Fix, or reason for 
                                                              expected buffers.
 ===  ============================================  ========  ========================================  ==================================
 
-3 Findings on the Revised Plan
-==============================
+3 Findings on the Revised Specification
+=======================================
 
 The second review gave the five cases below.
 
@@ -116,9 +117,9 @@ No.  Failing case                                  Severity  Fix, or reason for 
      slice hops.
 13   ``arc_out`` must be valid 888.8 - 480 - 25 =  high      The stages stay on the register tree,     ``test=archive``, ``signoff``
      384 ps after the ``clk`` edge at the port.              balanced with the other port registers    timing and clocks of the block at
-     The unbuffered run over the slice (about 100            within 30 ps of the mean register         both corners, flat timing
-     ps) and clock-to-output (about 50 ps at SS)             arrival. Every port budget counts from
-     leave about 234 ps of insertion delay to                that mean, which is the same in two
+     The unbuffered run over the slice (about                within 30 ps of the mean register         both corners, flat timing
+     100 ps) and clock-to-output (about 50 ps at             arrival. All port budgets count from
+     SS) leave about 234 ps of insertion delay to            that mean, which is the same in two
      stage 4. Balanced to the slice latency,                 abutting engines, so both ends of the
      estimated at 250 to 300 ps at 0.63 V, all               archive path carry the same insertion
      513 outputs fail, and all 513 inputs need               delay and the 445 and 480 ps budgets
@@ -140,8 +141,8 @@ No.  Failing case                                  Severity  Fix, or reason for 
 4 Changes During Design
 =======================
 
-The changes below departed from the plan while the RTL was written. Each was
-checked against the same cases as the plan.
+The changes below departed from the specification while the RTL was
+written. Each was checked against the same cases as the specification.
 
 ===  ============================================  ========  ========================================  ==================================
 No.  Failing case                                  Severity  Fix, or reason for none                   Covered by
@@ -152,10 +153,10 @@ No.  Failing case                                  Severity  Fix, or reason for 
      free slots a half-sweep, and at the boundary            memory takes a second access.
      15 to 17 values are needed without a stall.
 16   With fewer multipliers the slice grows. At    medium    ``SOLVER_MULTIPLIERS`` is 6, the value    Slice synthesis at M = 5 to 8
-     M = 5 the schedule period is 23 cycles, and             nearest the planned size. The slice is    (run record of the slice size)
-     the operand selectors grow more than the                about three times its plan, which the
-     multiplier saved: 79,131 cells against                  outline follows.
-     76,308 at M = 6.
+     M = 5 the schedule period is 23 cycles, and             nearest the planned size. The slice is    (Run Records, Slice Synthesis by
+     the operand selectors grow more than the                about three times its planned size,       Multiplier Count)
+     multiplier saved, with 79,131 cells                     which the outline follows.
+     against 76,308 at M = 6.
 17   The archive stages on a short branch near     high      The stages stay on the register tree,     ``signoff`` clocks and slack at both
      the root lie about 200 ps from the mean                 balanced with the other port registers.   corners, ``test=archive``
      clock arrival, while every port register                Stage 1 loads on every cycle and has no
@@ -165,9 +166,9 @@ No.  Failing case                                  Severity  Fix, or reason for 
      after the gate's clock, so a delay chain                only on valid.
      was put on the gate and its registers,
      which broke hold and the skew limit.
-18   The port driver (BUFx2) of each ``arc_in``    high      The first buffer of each arc_in bit       Block global route (Block Route
-     bit runs about 230 um of M6 over a slice to             stands in the channel as a BUFx12f, at a  and First Sign-Off Run), signoff
-     the spine, where no cell may stand. The slew            place along it where the wire from the    electrical
+18   The port driver (BUFx2) of each ``arc_in``    high      The first buffer of each arc_in bit       Block global route (Run Records,
+     bit runs about 230 um of M6 over a slice to             stands in the channel as a BUFx12f, at a  Block Route and First Sign-Off
+     the spine, where no cell may stand. The slew            place along it where the wire from the    Run), signoff electrical
      at stage 1 reached 0.4 to 1.08 ns against               pin (at most 190 um) and the wire to
      0.32 ns.                                                stage 1 (at most 225 um) both fit, and
                                                              the archive nets are routed again on M6

@@ -2,18 +2,18 @@
 .. floorplan.rst          Floorplan and clocking of Vellum-MDE
 .. ============================================================================
 
-=============================
-Floorplan and Clocking
-=============================
+====================
+Vellum-MDE Floorplan
+====================
 
 1 Block Outline
 ===============
 
 The block ``vellum_mde`` is laid out west to east as two slices, the spine and
 two slices, and south to north as two slices, the channel and two slices. One
-hardened slice ``mde_slice`` is placed four times. Every slice is flush with
-two block edges, turns its spine edge to the spine and its channel edge to the
-channel, and keeps its SRAM row along the outer block edge.
+hardened slice ``mde_slice`` is placed four times. Each slice is flush with
+two block edges, faces the spine with its spine edge and the channel with its
+channel edge, and keeps its SRAM row along the outer block edge.
 
 The placements are listed in the following table. Coordinates are the lower
 left corner of the slice outline in the block, in um.
@@ -57,15 +57,15 @@ block is 1.2 times as wide as it is tall. With a spine of *S* and a channel of
 
 so that, at *S* = 42 um and *C* = 10 um, the height is the positive root of
 1.2 *H*\ :sup:`2` - 15 *H* - *A*\ :sub:`slice` = 0 for a slice area
-*A*\ :sub:`slice` = *W H*. The plan's 3,100 um2 of cells give 171 x 155 um in
-a block of 384 x 320 um. The slice logic is about three times the plan (Run
-Records, Slice Synthesis by Multiplier Count, section 2). Placed on the
-earlier 228 x 202.5 um outline, the frozen RTL took 11,279 um2 of cells and
-taps, with its scan flops, port buffers and repair. The clock tree, the hold
-buffers and the repair after global routing had added 6.2% to the cells of
-the earlier, larger slice (Run Records, Slice Back End of the Frozen RTL,
-section 1). *A* = 11,980 um2 is therefore taken, which gives a core of
-42,993 um2 and the outline below.
+*A*\ :sub:`slice` = *W H*. The first estimate of 3,100 um2 of cells gave
+171 x 155 um in a block of 384 x 320 um. The slice logic is about three times
+that estimate (Run Records, Slice Synthesis by Multiplier Count, section 2).
+Placed on the earlier 228 x 202.5 um outline, the frozen RTL took 11,279 um2
+of cells and taps, with its scan flops, port buffers and repair. The clock
+tree, the hold buffers and the repair after global routing had added 6.2% to
+the cells of the earlier, larger slice (Run Records, Slice Back End of the
+Frozen RTL, section 1). *A* = 11,980 um2 is therefore taken, which gives a
+core of 42,993 um2 and the outline below.
 
 ================= ============== ==========================================
 Item              Value          Derivation
@@ -87,20 +87,20 @@ The outline was fixed at RTL freeze from the scan-inserted, placed cell area
 plus the expected clock tree and hold buffers. The final routed slice of the
 frozen RTL measures 53.82% (Run Records, Slice Back End of the Frozen RTL,
 section 10). The block floorplan takes the slice size from the slice
-abstract and derives the spine from it, so the block outline follows from
-the slice outline alone.
+abstract and derives the spine from it. The block outline therefore follows
+from the slice outline alone.
 
 1.2 Track Alignment
 -------------------
 
-The four placements mirror the slice pins, so the pin tracks must be the same
-in each. The slice sets its M4 tracks at y = 0.016 + 0.048 *k* and its M5
+Because the four placements mirror the slice pins, the pin tracks must be the
+same in each. The slice sets its M4 tracks at y = 0.016 + 0.048 *k* and its M5
 tracks at x = 0.024 + 0.048 *k*. The block sets M5 at x = 0.024 + 0.048 *k*
 and M4 at the offset of the north slices' pins, (*H* + *C* + 0.016) mod 0.048
 (0.032 um at *H* = 196.56 um). The mirrored south slices' pins fall on the same
 grid because the channel is 0.016 um above a multiple of 0.048 um, and the
 mirrored east slices' pins because the block width is a whole number of
-0.048 um pitches, which the block floorplan checks. The SRAMs stand at
+0.048 um pitches, which the block floorplan checks. The SRAMs are placed at
 y = 0.004 (mod 0.048) um, where their M4 pins (0.060 um above a multiple of
 0.288 um from the macro origin) meet the slice M4 tracks.
 
@@ -110,7 +110,7 @@ y = 0.004 (mod 0.048) um, where their M4 pins (0.060 um above a multiple of
 2.1 SRAM Row
 ------------
 
-The nine SRAMs stand in one row along the outer edge (north in R0). Seven
+The nine SRAMs are placed in one row along the outer edge (north in R0). Seven
 256x128 macros stand upright from y = 112.516 um to 196.516 um. The two
 256x64 macros are stacked as the eighth column, next to the spine, with the
 upper one level with the tall macros and the lower one 0.288 um below it
@@ -134,11 +134,11 @@ Column  Macro              x (um)        Orient   Pins face
 ======= ================== ============= ======== =====================
 
 The four gaps are 21.744 um wide each, which is the core width less eight
-macro widths, divided by four and rounded down to the 0.036 um M3 pitch. Every
+macro widths, divided by four and rounded down to the 0.036 um M3 pitch. Each
 gap serves 534 to 545 pins on about 450 M5 tracks. Pin nets that find no M5
 track in the gap rise to M6, cross the macros on M6 and drop to the logic band
-on the free M5 above the macros. The slice therefore routes M2
-to M6 and uses M6 only over the SRAM row.
+on the free M5 above the macros. The slice therefore routes M2 to M6 and uses
+M6 only over the SRAM row.
 
 2.2 Logic Band and Keep-outs
 ----------------------------
@@ -166,11 +166,11 @@ that the mouths do not overflow in global routing.
 2.3 Slice Pins
 --------------
 
-Every slice pin lies on the spine edge (east in R0) or on the channel edge
+All slice pins lie on the spine edge (east in R0) or on the channel edge
 (south in R0), which face the spine and the channel in all four placements.
 One abstract and one pin assignment serve all four. Border pins of a pair are
-interleaved (out, in), so the facing pins of two mirrored slices are one pin
-pitch apart.
+interleaved (out, in), which puts the facing pins of two mirrored slices one
+pin pitch apart.
 
 Spine edge pins are on M4, every third track (0.144 um), from y = 2.032 um
 upwards, in the order of the following table.
@@ -221,18 +221,18 @@ slices' channel edge (196.56 um), and bit 256 on the lowest at least 1 um
 above the north slices' edge (206.56 um). ``arc_in_valid`` lies on the M6
 track nearest the centre of the channel. ``arc_out_data[i]`` leaves the east
 edge at the height where ``arc_in_data[i]`` enters the west edge, and
-``arc_out_valid`` at the height of ``arc_in_valid``, so engines abut.
+``arc_out_valid`` at the height of ``arc_in_valid``, which lets engines abut.
 
 3.2 Archive Bus Crossing
 ------------------------
 
-The archive bus is too wide for the channel, so it crosses over the slices'
-logic bands on M6 in two 256-bit halves, one over each slice row next to the
-channel. It crosses the spine's north-south distribution near the centre, on M6
-against the spine's vertical M5 and M7. The four stages of each half stand in
-the spine at the crossing rows, in eight exclusive fences, stage 1 to the west.
-The fences are listed in the following table for the 220.848 x 196.56 um
-slice.
+The archive bus is too wide for the channel. It crosses over the logic bands
+of the slices on M6 in two 256-bit halves, one over each slice row next to the
+channel. It crosses the north-south distribution of the spine near the centre,
+on M6 against the vertical M5 and M7 of the spine. The four stages of each
+half are placed in the spine at the crossing rows, in eight exclusive fences,
+stage 1 to the west. The fences are listed in the following table for the
+220.848 x 196.56 um slice.
 
 =========== ===================== ===================== ====================
 Fence       x (um)                y, south half (um)    y, north half (um)
@@ -245,85 +245,87 @@ Stage 4     246.46 to 250.24      129.69 to 195.97      207.26 to 273.54
 
 Each fence holds one stage instance (``u_arc_lo_stage1`` to ``4`` for bits 0
 to 255, ``u_arc_hi_stage1`` to ``4`` for bits 256 to 511) with its registers.
-Every stage except stage 4 of the high half also holds a copy of valid. The
-copy in stages 1 to 3 enables the clock gate of the next stage of its half.
-Only the low half's stage-4 copy is used, to drive ``arc_out_valid``, so the
-high half's stage 4 carries none. Stages 2 to 4 hold their clock gate.
-Stage 1 is not gated, because ``arc_in_valid`` arrives too late for a gate
-enable, and loads on every cycle. The eight fences hold 2,055 flip-flops in
-all.
+All stages except stage 4 of the high half also hold a copy of valid. The copy
+in stages 1 to 3 enables the clock gate of the next stage of its half. Only
+the stage-4 copy of the low half is used, to drive ``arc_out_valid``, and
+stage 4 of the high half carries none. Stages 2 to 4 also hold their clock
+gates. Stage 1 is not gated, because ``arc_in_valid`` arrives too late for a
+gate enable, and it loads on every cycle. The eight fences hold 2,055
+flip-flops in all.
 
 A fence is 3.78 um wide, two stage cells to a row. Before global placement
-each flop stands, with the inverter on its output, in the free row nearest
-its bit's M6 track, so every bit runs straight through its four stages. The
-clock gate and the valid copy stand at the middle of the fence, except the
-valid copy of stage 1, which stands at the fence end nearest the
-``arc_in_valid`` pin, because that port feeds both halves. The global placer
-diverges on fences whose cells are all fixed, so these fences are lifted
-while it runs and restored afterwards with their cells released for
-legalization.
+each flop is placed, with the inverter on its output, in the free row nearest
+the M6 track of its bit. Each bit then runs straight through its four stages.
+The clock gate and the valid copy are placed at the middle of the fence,
+except the valid copy of stage 1, which is placed at the fence end nearest
+the ``arc_in_valid`` pin, because that port feeds both halves. The global
+placer diverges on fences whose cells are all fixed. These fences are
+therefore removed while it runs and restored afterwards, with their cells
+released for legalization.
 
-No cell can stand over a slice, so an archive wire can be buffered only in
-the channel or the spine. Each of the 513 archive inputs (``arc_in_data`` and
-``arc_in_valid``) is buffered by a BUFx12f in the channel between the west
-slices. The port net runs along the bit's M6 track and rises or falls on M7
-to its buffer, and the buffer drives the bit back to its track on M7 and
-along it to the stage-1 fence. Both wires therefore carry the bit's distance
-from the row of its buffer. The wire from the pin to the buffer may be at
-most 190 um long, because it is driven from outside the block. The wire from
-the buffer to stage 1 may be at most 225 um, which is less than the run from
-stage 4 to the east pins (about 235 um of M6) that meets the slew limit. Each
-bit therefore has a window along the channel in which both of its wires fit.
+No cell can be placed over a slice, and an archive wire can therefore be
+buffered only in the channel or the spine. Each of the 513 archive inputs
+(``arc_in_data`` and ``arc_in_valid``) is buffered by a BUFx12f in the channel
+between the west slices. The port net runs along the bit's M6 track and rises
+or falls on M7 to its buffer, and the buffer drives the bit back to its track
+on M7 and along it to the stage-1 fence. Both wires therefore carry the bit's
+distance from the row of its buffer. The wire from the pin to the buffer may
+be at most 190 um long, because it is driven from outside the block. The wire
+from the buffer to stage 1 may be at most 225 um, which is less than the run
+from stage 4 to the east pins (about 235 um of M6) that meets the slew limit.
+Each bit therefore has a window along the channel in which both of its wires
+fit.
 
 The channel holds 33 rows at the west edge, because the tap-cell halo of
-0.54 um removes two rows next to each slice edge. The buffers of bits 0 to
-255 stand in the southern 16 rows and those of bits 256 to 511 in the
+0.54 um removes two rows next to each slice edge. The buffers of bits 0 to 255
+are placed in the southern 16 rows and those of bits 256 to 511 in the
 northern 16. The buffer of ``arc_in_valid``, which drives the stage-1 valid
-copies of both halves, stands in the middle row. Measured from the middle
+copies of both halves, is placed in the middle row. Measured from the middle
 row of its half, the farthest bit of a half is about 69 um from its buffer's
-row, so its window runs from about 78 um to 121 um from the west edge, and
-the windows of a half together span about 12 um to 186 um. The buffers of a
-half stand in 17 columns spread evenly over that span, one buffer to a row
-in each column, which is one column more than 256 bits need. The bits with
-the narrowest windows are placed first, each in the free column nearest the
-centre of its window, or in the nearest free column outside it when the
-window has none left. The M7 drops are thereby spread along the channel.
-Each bit takes two M7 tracks where it crosses the slice edge. When the
-buffers were packed into the western 100 um of the channel, the farthest
+row. Its window therefore runs from about 78 um to 121 um from the west
+edge, and the windows of a half together span about 12 um to 186 um. The
+buffers of a half are placed in 17 columns spread evenly over that span, one
+buffer to a row in each column, which is one column more than 256 bits need.
+The bits with the narrowest windows are placed first, each in the free column
+nearest the centre of its window, or in the nearest free column outside it
+when the window has none left. The M7 drops are thereby spread along the
+channel. Each bit takes two M7 tracks where it crosses the slice edge. When
+the buffers were packed into the western 100 um of the channel, the farthest
 bits ran 229 um of M6 and 63 um of M7 to stage 1 and missed slew and setup
-(Run Records, Block Route and First Sign-Off Run, section 11). No run record
-yet covers the placement by windows, so how many bits end outside their
-window has not been recorded.
+(Run Records, Block Route and First Sign-Off Run, section 11). Placed by
+windows, the longest wire from a pin was 187.1 um and from a channel buffer
+228.8 um, and 40 buffers ended just outside their windows (same record,
+section 13).
 
 Each output is driven by a port buffer that joins the stage-4 fence at
 placement. At the start of the clock-tree stage this buffer is resized to a
 BUFx12f and moved just east of the fence, at its bit's height, and it drives
 about 235 um of M6 to the east pin.
 
-Every archive port net is don't-touch, and so are the channel buffers and
+All archive port nets are don't-touch, and so are the channel buffers and
 the nets that they drive, so that timing repair can neither place a buffer
 over a slice nor resize these buffers. These wires must stay on M6 and M7,
 because a run along a channel on M2 or M4 takes the far end over the
 0.32 ns slew limit. Routed with the other nets, about half of the buffered
 bits left their tracks (Run Records, Block Route and First Sign-Off Run,
 section 7). The block's global route therefore ends by routing the archive
-nets again on their own on M6 and M7, over the guides of every other net,
+nets again, separately, on M6 and M7, over the guides of all other nets,
 and the repair stage after detailed routing repeats that route for the
 archive nets that it changes.
 
 3.3 Block Logic
 ---------------
 
-The block's own cells stand in the spine and the channel only. The global
+The top-level cells are placed only in the spine and the channel. The global
 placer and the timing repair leave some cells over the slices, beyond the
-reach of legalization, so the flow moves each of them just past the nearest
-slice edge that faces the spine or the channel before it legalizes. The
-spine pins of all four slices lie within about 70 um of the block centre, so
-the distribution registers and the map former gather at the crossing rows
-beside the archive fences, where the spine keeps 12.65 um free on either
-side. The block holds no border registers. The border ports of facing slices
-are joined by wires alone, across the spine or the channel, and the slices'
-own registers at both ends keep each estimate within 4 cycles of its write
+reach of legalization. Before it legalizes, the flow moves each of them just
+past the nearest slice edge that faces the spine or the channel. The spine
+pins of all four slices lie within about 70 um of the block centre. The
+distribution registers and the map former therefore gather at the crossing
+rows beside the archive fences, where the spine keeps 12.65 um free on either
+side. The block contains no border registers. The border ports of facing
+slices are joined by wires alone, across the spine or the channel, and the
+slice registers at both ends keep each estimate within 4 cycles of its write
 (Vellum-MDE Specification, section 5.4).
 
 4 Power Grid
@@ -349,24 +351,24 @@ M6      0.288       5.12 (pairs) straps over each SRAM, supply pins, VSS
 ======= =========== ============ ==========================================
 
 The M6 straps keep the pitch of the block's M8 straps, so that every M6 pin
-lies under an M8 strap of its own net in all four placements, at most
-0.584 um off its centre (0.616 um allowed). Each macro has a grid of its
-own, because a macro grid counts its offset from the macro's edge. The
+lies under an M8 strap of the same net in all four placements, at most
+0.584 um off its centre (0.616 um allowed). Each macro has a separate grid,
+because a macro grid counts its offset from the edge of the macro. The
 offsets follow from the M8 straps, the slice height and the channel, and
 must be worked out again if any of them changes.
 
-Over the SRAM row the M5 straps meet the SRAMs' M4 supply bars and join the
-M6 straps of neighboring macros across the pin gaps. Only every other pair
-crosses the row, so the pin gaps keep their M5 tracks. In the logic band a
-pair every 2.7 um keeps every rail within 1.35 um of a strap of its net. The
-straps take about 13% of the M5 tracks over the logic band, against 6.5% at
-a 5.4 um pitch, and 6.5% over the SRAM row.
+Over the SRAM row the M5 straps meet the SRAMs' M4 supply bars and join the M6
+straps of neighboring macros across the pin gaps. Only every other pair
+crosses the row, and the pin gaps therefore keep their M5 tracks. In the logic
+band a pair every 2.7 um keeps each rail within 1.35 um of a strap of its net.
+The straps take about 13% of the M5 tracks over the logic band, against 6.5%
+at a 5.4 um pitch, and 6.5% over the SRAM row.
 
 4.2 Block
 ---------
 
 The block grid is an M8 and M9 mesh over the whole block, with stacked vias
-down to the slice pins and to its own M5 straps in the spine and the
+down to the slice pins and to the block M5 straps in the spine and the
 channel. Its M9 straps are the block supply pins. The layers are listed in
 the following table.
 
@@ -400,17 +402,17 @@ M6 to M8         V6 and V7,     0.078      slice M6 pins over the SRAM
 M8 to M9         13 x 14        0.114      every crossing
 ================ ============== ========== ================================
 
-A stacked via to M5 keeps two cut rows, so its M6 pad is 0.132 um tall and
-stands 0.046 um from the archive wires on either side. The global router
+A stacked via to M5 keeps two cut rows. Its M6 pad is therefore 0.132 um tall
+and lies 0.046 um from the archive wires on either side. The global router
 counts each pad against the capacity of the bus's GCells, and with a via at
 every strap it sent archive bits around the pads on up to 1,300 um of M6 and
 M7. Over the archive bus, every other M8 strap of each net therefore has no
-stack to M5. Within 6 um of each slice's channel edge every stack is kept,
-because without them the logic cells along the channel edges were fed from
-about 9 um away. With half the stacks, global routing still detoured 63 of
-1,024 archive bits over 400 um, against 49 with the earlier grid (Run
-Records, Power Grids and IR Drop, section 6), and the archive nets are
-routed again on their own for that reason too (section 3.2).
+stack to M5. Within 6 um of the channel edge of each slice all stacks are
+kept, because without them the logic cells along the channel edges were fed
+from about 9 um away. With half the stacks, global routing still detoured 63
+of 1,024 archive bits over 400 um, against 49 with the earlier grid (Run
+Records, Power Grids and IR Drop, section 6), and the archive nets are routed
+again separately for that reason too (section 3.2).
 
 Detailed routing of the block ended without violations on the grid that
 left out the stacks next to the channel as well (Run Records, Block Route and
@@ -423,7 +425,7 @@ grid has not been run (same record, section 12).
 Where the slices' M6 pins over the SRAM rows lie under M8 the two layers run
 parallel, and M7 may be at most 640 nm wide. Each of these stacks is
 therefore eight columns of single cuts at the 0.078 um pitch (0.578 um
-wide), and the kit's wide V6 bar is kept out, because its 288 nm cuts
+wide), and the wide V6 bar of the PDK is kept out, because its 288 nm cuts
 overlap at that pitch. The SRAM row of a slice draws about 35 mA. Of the
 stacks of one slice placement, 127 on VDD and 136 on VSS land on these pins
 (Run Records, Slice Back End of the Frozen RTL, section 10).
@@ -434,22 +436,23 @@ stacks of one slice placement, 127 on VDD and 136 on VSS land on these pins
 The static IR-drop limit of 3% on each rail is shared as 1.0% in the slice
 and 2.0% in the block. The slice drop is measured from its supply pins and
 the block drop from the package bumps of Vellum-MDE Integration Notes,
-section 7.1, to the slice pins and the block's own cells, at the typical
+section 7.1, to the slice pins and the top-level cells, at the typical
 corner (0.70 V).
 
 The power comes from the testbench's workload run. Its toggle rates, taken
 from the RTL simulation between 9 us and the end of the run while all four
-slices solve frames, are set on every flip-flop output and slice input of
+slices solve frames, are set on all flip-flop outputs and slice inputs of
 the placed netlist, and the analysis carries them through the logic. Each
 SRAM draws the power of Vellum-MDE Integration Notes, section 7.2. The
-figures below are estimates from the slice after its clock tree and the
-placed block without one (Run Records, Power Grids and IR Drop, section 4).
+figures in the following table are estimates from the slice after its
+clock tree and the placed block without one (Run Records, Power Grids and IR
+Drop, section 4).
 
 ============================== ============ ============ ============
 Power (typical corner)         Cells (mW)   SRAMs (mW)   Total (mW)
 ============================== ============ ============ ============
 Slice                          102.9        24.6         127.5
-Block, own cells                 7.6         0              7.6
+Block, top-level cells         7.6          0            7.6
 Block with four slices         419.2        98.4         517.7
 ============================== ============ ============ ============
 
@@ -470,7 +473,7 @@ The slice's VSS drop is above its share, at logic cells by the channel edge.
 Those databases were built on a block grid that had no stacks to M5 on every
 other M8 strap over the archive bus, up to the channel edges. With the
 stacks within 6 um of the channel edges kept, as the grid of section 4.2
-now has them, the slice's own check on a database after its clock tree read
+now has them, the slice-level check on a database after its clock tree read
 0.60% on both rails, against 0.91% and 1.16% without them (Run Records,
 Block Route and First Sign-Off Run, section 12). No final database has been
 measured on that grid.
@@ -478,7 +481,7 @@ measured on that grid.
 The 2.7 um strap pitch in the slice's logic band is set by the multiplier
 rows, where XOR cells and a long-wire buffer stand close together. With its
 straps 5.4 um apart the slice dropped 1.59% on VDD at the workload's power
-(Run Records, Power Grids and IR Drop, sections 2 and 5). With every input
+(Run Records, Power Grids and IR Drop, sections 2 and 5). With all inputs
 toggling in one cycle of ten and no workload activity, the slice takes
 365 mW and the block 1.50 W, about three times the workload's power. The
 slice then drops 1.63% and the block 2.43% on VDD, above their shares (same
@@ -492,31 +495,31 @@ workload's activity.
 ---------------
 
 ``clk`` enters at the south end of the spine and ``ring_clk`` at the north
-end. For each clock the tree builder balances the block's own registers
-alone, up the spine through long-wire buffers to a split near the middle.
-The archive stages stay on this tree, so they are balanced with the other
-port registers, within 30 ps of the mean register arrival from which every
-port budget counts (Vellum-MDE Specification, section 3). A register clock
-pin more than 60 um (Manhattan) from the buffer that drives it gets a chain
-of BUFx4 repeaters, one for every 60 um, in the block and in the slice alike.
-Only flip-flop clock pins get repeaters, because a repeater ahead of a
-buffer would shift its whole subtree.
+end. For each clock the tree builder balances the top-level registers alone,
+up the spine through long-wire buffers to a split near the middle. The archive
+stages stay on this tree and are therefore balanced with the other port
+registers, within 30 ps of the mean register arrival from which all port
+budgets are counted (Vellum-MDE Specification, section 3). A register clock
+pin more than 60 um (Manhattan) from the buffer that drives it gets a chain of
+BUFx4 repeaters, one for every 60 um, in the block and in the slice alike.
+Only flip-flop clock pins get repeaters, because a repeater ahead of a buffer
+would shift its whole subtree.
 
 The slice clock pins are taken off the clock nets while the tree is built.
-Afterwards they hang on the split net through one BUFx12 where the spine
-crosses the channel, 3 um west of its centre for ``clk`` and 3 um east for
-``ring_clk``, and one more BUFx12 beside each slice pin. Each slice clock pin
-lies 2.032 um from the channel edge on the spine edge, so the four pins
-stand about 28 um from the centre of the crossing. A chain of BUFx4f cells
-between the split and the block's register tree puts the block's mean
+Afterwards they are connected to the split net through one BUFx12 where the
+spine crosses the channel, 3 um west of its centre for ``clk`` and 3 um east
+for ``ring_clk``, and one more BUFx12 beside each slice pin. Each slice clock
+pin lies 2.032 um from the channel edge on the spine edge, and the four pins
+are therefore about 28 um from the centre of the crossing. A chain of BUFx4f
+cells between the split and the block's register tree puts the block's mean
 register arrival one slice latency behind the slice pins. The latency is the
 mean register latency at SS that the slice's timing views carry. The chain
 length is measured. The tree is timed without a chain and with four stages,
 and the count is set from the difference. On the block of Run Records, Block
 Route and First Sign-Off Run, section 10, the ``clk`` chain had nine stages
 for 181.4 ps, and the slice pins at 179.5 ps plus the slice's 355.1 ps lay
-6 ps after the block's mean of 528.5 ps. Each slice builds its own tree from
-its pin.
+6 ps after the block's mean of 528.5 ps. Each slice builds a separate tree from
+its clock pin.
 
 The SRAM clock pins lie at the top of each macro, up to 84 um above the logic
 band. Each SRAM's clock pin is driven by a BUFx12 at the top of the logic
@@ -529,7 +532,7 @@ End of the Frozen RTL, section 2).
 5.2 Scan Chains
 ---------------
 
-Every flip-flop is a scan flip-flop (SDFH). Chains are stitched by location
+All flip-flops are scan flip-flops (SDFH). Chains are stitched by location
 after global placement, serpentine through 5 um bands, with one clock per
 chain. The following table lists them.
 
@@ -543,10 +546,10 @@ Block       19               ring_clk
 Block       4k to 4k+3       through slice k (0 nw, 1 ne, 2 sw, 3 se)
 =========== ================ ==========================================
 
-The two stages of every synchronizer are stitched consecutively, first stage
-first, so no chain ends on a first stage. SDFH has only an inverting output,
-so each stage inverts the shifted bit. The order of every chain is written to
-``scan_chains.txt`` in the level's build folder.
+The two stages of each synchronizer are stitched consecutively, first stage
+first, and no chain therefore ends on a first stage. SDFH has only an
+inverting output, and each stage therefore inverts the shifted bit. The order
+of each chain is written to ``scan_chains.txt`` in the level's build folder.
 
 6 Slice Port Budgets
 ====================
@@ -568,7 +571,7 @@ uncertainty plus the wire between the facing pins.
 
 With *T* = 888.8 ps, *U* = 25 ps and *W* = 36 ps for the spine crossing, the
 core budgets are 450 ps each way. The ring runs at 4,000 ps, where *W* can be
-up to 225 ps, and its budgets are 2,100 ps each way. Every minimum delay is
+up to 225 ps, and its budgets are 2,100 ps each way. All minimum delays are
 0 ps. The following table gives the budgets.
 
 ================================== ========= ============ ============ ===========
@@ -582,16 +585,16 @@ scan_in/out [3]                    ring_clk  0 to 2,100   0 to 2,100   func
 scan_in/out [3:0]                  own       0 to 3,000   0 to 3,000   shift
 ================================== ========= ============ ============ ===========
 
-In shift mode each chain is timed on its own clock, ``clk`` for chains 0 to 2
-and ``ring_clk`` for chain 3. Inside the slice a budget leaves
+In shift mode each chain is timed on the clock of its flip-flops, ``clk`` for
+chains 0 to 2 and ``ring_clk`` for chain 3. Inside the slice a budget leaves
 888.8 - 25 - 450 = 413.8 ps (1,875 ps on the ring) from a port to its
 register or from a register to its port. Each port is driven by
 BUFx2_ASAP7_75t_L and loaded with 4 fF. The views for the block are written
-without the driver, because write_timing_model would add its delay to every
-arc.
+without the driver, because ``write_timing_model`` would add its delay to
+each arc.
 
-The block's own scan ports are budgeted by the project as the following table
-shows. In shift mode every other block port keeps its functional budget.
+The scan ports of the block are budgeted as the following table shows. In
+shift mode all other block ports keep their functional budgets.
 
 =============================== ========= ============ ============ ======
 Ports                           Clock     Input (ps)   Output (ps)  Mode
@@ -602,13 +605,13 @@ scan_in/out                     own       0 to 2,500   0 to 2,500   shift
 =============================== ========= ============ ============ ======
 
 A chain that runs through a slice joins a block scan port to a slice scan
-pin through a port buffer and a wire, so the block's budget is the slice's
-less the delay between them. On ``clk`` 200 ps are kept for that delay,
+pin through a port buffer and a wire. The block's budget is therefore the
+slice's less the delay between them. On ``clk`` 200 ps are kept for that delay,
 which gives 450 - 200 = 250 ps, against about 150 ps of wire from a slice's
 ``scan_out`` to the south edge on the first routed block (Run Records, Block
 Route and First Sign-Off Run, section 4). On ``ring_clk`` 500 ps are kept
 (2,100 - 500 = 1,600 ps), and in shift mode 500 ps as well
-(3,000 - 500 = 2,500 ps). The chains of the block's own flip-flops take the
+(3,000 - 500 = 2,500 ps). The chains of the top-level flip-flops take the
 same budgets.
 
 7 Flow
@@ -616,17 +619,17 @@ same budgets.
 
 The flow is run by the Makefile at the repository root. Synthesis uses ORFS
 with CORNER = WC and SYNTH_HIERARCHICAL = 1. Adders are left to Yosys and ABC
-(empty ADDER_MAP_FILE, SYNTH_ARGS = -noabc), because the kit's adder map builds
-ripple carries that miss the core clock, and ABC_AREA = 1 selects the ABC
-script that maps for delay. Synthesis maps to LVT (flops and clock buffers)
-and RVT. Timing repair after placement may swap cells on failing paths to
-SLVT, which is held to 28% of the cells. SLVT takes 1.26% of the cells of
-the final slice (Run Records, Slice Back End of the Frozen RTL, section 10)
-and 0.23% of the block's own cells (Run Records, Block Route and First
-Sign-Off Run, section 11). DFFHQx4 is excluded, so flops map to DFFHQN,
-which the flow swaps for SDFH. The stages after synthesis are the project's
-own OpenROAD scripts, each saving a database in the level's build folder, as
-the following table lists.
+(empty ADDER_MAP_FILE, SYNTH_ARGS = -noabc), because the adder map of the
+ASAP7 platform builds ripple carries that miss the core clock, and
+ABC_AREA = 1 selects the ABC script that maps for delay. Synthesis maps to LVT
+(flops and clock buffers) and RVT. Timing repair after placement may swap
+cells on failing paths to SLVT, which is held to 28% of the cells. SLVT takes
+1.26% of the cells of the final slice (Run Records, Slice Back End of the
+Frozen RTL, section 10) and 0.23% of the top-level cells (Run Records, Block
+Route and First Sign-Off Run, section 11). DFFHQx4 is excluded, and flops
+therefore map to DFFHQN, which the flow swaps for SDFH. The stages after
+synthesis are OpenROAD scripts of the project, each saving a database in the
+level's build folder, as the following table lists.
 
 =================== ======================= ==================================
 Stage               Database                Script
@@ -660,7 +663,7 @@ After routing, the repair stage puts a chain of delay buffers in front of
 each hold miss that repair_timing leaves. These are scan inputs whose flop
 also drives a path with little setup slack, and archive stage-1 inputs,
 whose don't-touch nets cannot be buffered. The archive inputs are delayed to
-25 ps of hold, and the chain of a fenced flop stands just west of its fence,
+25 ps of hold, and the chain of a fenced flop is placed just west of its fence,
 in the flop's row.
 
 The block is synthesized with the slice as a black box. Its floorplan,
@@ -670,6 +673,6 @@ Its repair stage, finish and checks read the views of the routed slice,
 written from its final database and extracted parasitics. The abstract
 (write_abstract_lef) is the same at both stages, because it blocks M1 to M5
 and the implant layers over the whole slice and M6 over the SRAM row. The
-Liberty of each corner is written in a session of its own. Block figures
+Liberty of each corner is written in a separate session. Block figures
 that rest on the early views are estimates. A stage reruns when the content
 of its scripts or sources changes, not their dates.

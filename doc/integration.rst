@@ -16,14 +16,14 @@ from the ring register SOLVER.
 
 The block outline was fixed at RTL freeze at 483.744 x 403.12 um (1.2:1,
 width to height). Inside it, one slice abstract is placed four times, NW in
-R0, NE in MY, SW in MX and SE in R180. The slice pins sit only on the
-slice's spine and channel edges, so one LEF and one pin assignment serve all
-four orientations. The slices route up to M6, the top up to M7, and M8 and
+R0, NE in MY, SW in MX and SE in R180. The slice pins lie only on the spine
+and channel edges of the slice. One LEF and one pin assignment therefore serve
+all four orientations. The slices route up to M6, the top up to M7, and M8 and
 M9 carry the power grid. The layout is given in Vellum-MDE Floorplan.
 
 Engines that pass the archive bus on are placed side by side in one
-orientation, each one's east edge abutting the next one's west edge, so that
-the bus joins pin to pin (section 2.2).
+orientation, with the east edge of each engine abutting the west edge of the
+next, so that the bus joins pin to pin (section 2.2).
 
 2 Pins
 ======
@@ -54,13 +54,13 @@ Vellum-MDE Floorplan, section 3.1.
 ``arc_out_data[i]`` leaves the east edge at the same height as
 ``arc_in_data[i]`` enters the west edge, and ``arc_out_valid`` at the height
 of ``arc_in_valid``. Engines therefore abut east to west with the archive
-bus joined pin to pin and no routing between them. Every pin is 0.192 um
+bus joined pin to pin and no routing between them. Each pin is 0.192 um
 wide and 0.032 um tall.
 
-This table was written by scripts/pin_order.tcl from the placed block
-(3_3_place.odb). Each of its 1,026 pins was checked against its row.
-Bit i of a half lies on the height that its row gives, x is the edge of the
-block and y the centre of the pin.
+The table below was written by ``scripts/pin_order.tcl`` from the placed
+block (``3_3_place.odb``), and each of its 1,026 pins was checked against its
+row. Bit i of a half lies at the height that its row gives, x is the edge of
+the block, and y is the centre of the pin.
 
 ==========================  ====  =====  =======  =========================
 Pins                        Edge  Layer  x (um)   y (um)
@@ -86,22 +86,22 @@ south end of the spine. ``ring_clk`` (4.0 ns) enters at the north edge and is
 asynchronous to ``clk``. In scan shift both are driven at 10 ns. The block
 contains its clock trees.
 
-Every port budget of the block counts from the mean arrival of its clock at
-the block's registers, which lies the same insertion delay behind the clock
-pin in every engine (Vellum-MDE Interface, section 2.2). On the archive bus
-an output must be valid 888.8 - 480 - 25 = 383.8 ps after the sending
-engine's clock edge, and an input may arrive up to 445 ps after the
-receiving engine's. At an abutted joint the budgets therefore hold when
-``clk`` reaches the sending engine's pin between 0 and 61 ps after it
-reaches the receiving engine's pin. Skew in the other direction uses up the
-hold margin of the joint, which the chip's timing must then show.
+All port budgets of the block are counted from the mean arrival of their clock
+at the block's registers, which lies the same insertion delay behind the clock
+pin in all engines (Vellum-MDE Interface, section 2.2). On the archive bus an
+output must be valid 888.8 - 480 - 25 = 383.8 ps after the sending engine's
+clock edge, and an input may arrive up to 445 ps after the receiving engine's.
+At an abutted joint the budgets therefore hold when ``clk`` reaches the
+sending engine's pin between 0 and 61 ps after it reaches the receiving
+engine's pin. Skew in the other direction uses up the hold margin of the
+joint, which the chip's timing must then show.
 
 4 Resets
 ========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each can be
 asserted and released at any time, alone or together. Both clocks must run
-while a reset is asserted, because every flip-flop uses a synchronous reset.
+while a reset is asserted, because all flip-flops use a synchronous reset.
 The minimum lengths below are derived in Vellum-MDE Specification,
 section 4.3, and the effect of each reset alone is given in section 4.2
 there.
@@ -123,14 +123,14 @@ The engines of a ring are chained. ``ring_out_*`` of one engine drives
 ``ring_in_*`` of the next, including ``first``, and ``ring_in_ready`` of the
 next drives ``ring_out_ready``. The master drives ``ring_in`` of the first
 engine and takes ``ring_out`` of the last, and a ring has one master. Each
-engine has five stations, so station s (0 top, 1 NW, 2 NE, 3 SE, 4 SW) of
-engine e, counted from the master's side, is reached with hop count
+engine has five stations. Station s (0 top, 1 NW, 2 NE, 3 SE, 4 SW) of
+engine e, counted from the master's side, is therefore reached with hop count
 5e + s. The 10-bit hop count reaches 1,024 stations, which is 204 engines.
 
 The ring ports are driven from and captured in registers of the station, with
-little logic at the pin, so two engines can be joined directly. The joint
-must be checked in the chip's timing. All engines of a ring
-should share one ring reset. A reset of some engines alone loses the words
+little logic at the pin, and two engines can therefore be joined directly.
+The joint must be checked in the chip's timing. All engines of a ring should
+share one ring reset. A reset of some engines alone loses the words
 inside them, and the stations behind realign on the next first word, as
 given in Vellum-MDE Interface, section 7.5.
 
@@ -172,13 +172,13 @@ records. ``scan_out`` is low in the RTL, before insertion.
 7.1 Supply and IR drop
 ----------------------
 
-The block has one VDD and one VSS rail. Its top grid is an M8 and M9 mesh,
-fed from package bumps over the block. The bumps are planned as VDD and VSS
-alternating on a 50 um pitch along rows and columns, with 16 um pads on M9.
-On a block of 483.744 x 403.12 um the array has 10 columns and 8 rows (40 bumps of
-each net), centred on the block. The M9 straps are 1.6 um wide and each net
-repeats every 5.2 um, so a pad covers at least two straps of its own net in
-full wherever it stands, and the bumps need no alignment with the grid.
+The block has one VDD and one VSS rail. Its top grid is an M8 and M9 mesh, fed
+from package bumps over the block. The bumps are planned as VDD and VSS
+alternating on a 50 um pitch along rows and columns, with 16 um pads on M9. On
+a block of 483.744 x 403.12 um the array has 10 columns and 8 rows (40 bumps
+of each net), centred on the block. The M9 straps are 1.6 um wide and each net
+repeats every 5.2 um. A pad therefore covers at least two straps of its net in
+full wherever it is placed, and the bumps need no alignment with the grid.
 
 The static IR-drop limit of 3% on each rail is shared between the levels,
 because their drops add. The split is given below.
@@ -196,13 +196,13 @@ Total      3.0%    On VDD and on VSS
 The power of each level at the testbench's workload is given below. It is an
 estimate at the typical corner (0.70 V) from the workload's toggle rates,
 with the SRAMs at the figures of section 7.2 (Run Records, Power Grids and
-IR Drop, section 4). The block's line is four slices and its own cells.
+IR Drop, section 4). The block's line is four slices and the top-level cells.
 
 ========================  ==========  ==========  ==========
 Level                     Cells       SRAMs       Total
 ========================  ==========  ==========  ==========
 Slice                     102.9 mW    24.6 mW     127.5 mW
-Block, own cells          7.6 mW      0           7.6 mW
+Block, top-level cells    7.6 mW      0           7.6 mW
 Block with four slices    419.2 mW    98.4 mW     517.7 mW
 ========================  ==========  ==========  ==========
 
@@ -236,7 +236,7 @@ Macro      Power       Count a slice   Slice      Block
 Total                  9               24.6 mW    98.4 mW
 =========  ==========  ==============  =========  =========
 
-The SRAMs are represented by abstract models, so the timing and power
+Because the SRAMs are represented by abstract models, the timing and power
 figures that include them are estimates.
 
 8 Hand-off Views
@@ -265,9 +265,9 @@ SDC        none, kept in the repository     One file a level, whose mode is
                                             or ``shift``)
 =========  ===============================  ====================================
 
-The kit has one set of extraction rules, so the three SPEF files of a level
-are the same. No target writes an abstract or a timing model of
-``vellum_mde`` itself (section 10).
+The ASAP7 platform has one set of extraction rules, and the three SPEF files
+of a level are therefore the same. No target writes an abstract or a timing
+model of ``vellum_mde`` itself (section 10).
 
 9 Slice Port Budgets
 ====================
@@ -275,8 +275,8 @@ are the same. No target writes an abstract or a timing model of
 The four slice placements share one set of port budgets, because one
 abstract and one pin assignment serve all four. The budgets and their
 derivation are given in Vellum-MDE Floorplan, section 6, and the slice
-constraints hold them in both modes. The chip never sees these ports, but
-flat timing across both levels must show no slice port path worse than its
+constraints hold them in both modes. These ports are not seen by the chip,
+but flat timing across both levels must show no slice port path worse than its
 budget. The first flat run did not, in any of its four sessions (Run
 Records, First Flat Timing Run, section 5).
 

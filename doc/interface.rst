@@ -2,9 +2,9 @@
 .. interface.rst  Ports, protocols and registers of the engine
 .. ===========================================================================
 
-==========================
+====================
 Vellum-MDE Interface
-==========================
+====================
 
 1 Overview
 ==========
@@ -14,9 +14,9 @@ The engine takes detector frames on a 128-bit AXI4-Stream and returns one
 configured and observed through a 16-bit register ring on ``ring_clk``,
 which passes a station in the top and one in each slice. A neighboring
 engine's 512-bit archive bus passes through the block without taking part in
-the function. This document gives everything that can be seen at the ports
-and registers. The arithmetic behind the numbers is defined in Vellum-MDE
-Arithmetic.
+the function. This document specifies all behaviour that can be seen at the
+ports and registers. The arithmetic behind the numbers is defined in
+Vellum-MDE Arithmetic.
 
 2 Top Ports
 ===========
@@ -24,7 +24,8 @@ Arithmetic.
 2.1 Port list
 -------------
 
-The ports of ``vellum_mde`` are listed below. Vector ranges are ``[width-1:0]``.
+The ports of ``vellum_mde`` are listed below. Vector ranges are
+``[width-1:0]``.
 
 =====================  ===  =====  ========  ===============================================
 Port                   Dir  Width  Clock     Description
@@ -69,7 +70,8 @@ in Vellum-MDE Integration Notes, section 6.
 
 The external delays below are sign-off limits. Each is counted from the mean
 arrival of the named clock at the block's registers, which lies the same
-insertion delay behind the clock pin in every engine. Every minimum is 0 ps.
+insertion delay behind the clock pin in all engines. All minimum delays are
+0 ps.
 
 ============================  ========  ===========  ============  ===========
 Ports                         Clock     Input delay  Output delay  Mode
@@ -86,7 +88,7 @@ scan_in, scan_out             own       2.5 ns       2.5 ns        shift
 
 Each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output drives
 4 fF. The reset ports are bounded by a maximum delay to their synchronizers
-(one period of their own clock) and have no hold requirement.
+(one period of their clock) and have no hold requirement.
 
 3 Slice Ports
 =============
@@ -148,7 +150,7 @@ scan_out           out  4      Low until scan insertion
 3.2 Rules at the slice ports
 ----------------------------
 
-The slice's phases are idle, build (from ``seq_build`` to
+A slice has three phases, which are idle, build (from ``seq_build`` to
 ``seq_build_done``) and sweeps (from ``seq_sweep`` to ``seq_sweep_done``).
 The top keeps to the rules below, and the slice is verified only under them.
 
@@ -161,7 +163,7 @@ The top keeps to the rules below, and the slice is verified only under them.
   before the next ``seq_sweep``.
 
 ``seq_build``, ``seq_sweep``, ``pix_valid`` and ``res_rd`` are registered on
-entry, so the slice acts on each of them one cycle after it is sampled.
+entry. The slice therefore acts on each of them one cycle after it is sampled.
 ``seq_bank`` and ``seq_lambda`` are taken in the cycle of ``seq_build``.
 
 The build does not touch the estimate memory. Whenever a slice writes an
@@ -169,9 +171,9 @@ estimate, or during the build a starting value, of a pixel on local column
 15, it drives ``bnd_sp_out_*`` for one cycle. For local row 15 it drives
 ``bnd_ch_out_*``. The top joins NW and NE, and SW and SE, across the spine,
 and NW and SW, and NE and SE, across the channel, by wires alone. The value
-leaves the writing slice from a register and is registered again on entry,
-so a value written in cycle w is held in the receiving shadow register from
-cycle w + 3.
+leaves the writing slice from a register and is registered again on entry.
+A value written in cycle w is therefore held in the receiving shadow register
+from cycle w + 3.
 
 4 Detector Stream
 =================
@@ -228,13 +230,13 @@ The port does not stall inside a frame. ``tready`` is low only in the cases
 below.
 
 * The core is in reset (section 4.7).
-* In the cycle after every first beat is taken, because the frame start is
+* In the cycle after each first beat is taken, because the frame start is
   decided from the registered beat. A frame that can start at once therefore
   costs one idle cycle, and 1,025 cycles at the least.
 * A first beat has been taken and its frame cannot start yet. A count frame
   needs a free tile bank, unless it is dropped for missing calibration. A
-  calibration plane waits until every count frame taken before it has
-  finished its build. Other frames start at once.
+  calibration plane waits until all count frames taken before it have
+  finished their build. Other frames start at once.
 
 A first beat that arrives inside a frame is taken like any other beat. It
 ends that frame in the next cycle and then waits like any first beat, so
@@ -283,21 +285,21 @@ Undefined kind         Taken and dropped                                    kind
 CAL_VALID[p] is cleared when plane p starts, and set when it completes with
 the right length. A core reset clears all four bits, because the calibration
 memories are not reset. Count frames are dropped until all four bits are
-set, so a plane that was malformed or cut by a reset must be sent again.
-Writes through the memory window do not change CAL_VALID.
+set. A plane that was malformed or cut by a reset must therefore be sent
+again. Writes through the memory window do not change CAL_VALID.
 
 4.7 Reset
 ---------
 
 A change of ``rst_n`` reaches the port logic at the third ``clk`` edge that
-samples it, through the synchronizer and its register. ``tready`` is a
-register of that logic, so it goes low at the fourth edge that samples
-``rst_n`` low and rises at the fourth edge that samples it high. A beat
-offered in the cycle between the third and the fourth edge is still taken
-and is lost. After the reset the port discards beats until one with
-``tuser[0]`` = 1, so the rest of a frame that the source sends after the
-reset is dropped and never shifts into the next frame's pixels. A ring reset
-has no effect on the port.
+samples it, through the synchronizer and its register. Because ``tready`` is a
+register of that logic, it goes low at the fourth edge that samples ``rst_n``
+low and rises at the fourth edge that samples it high. A beat offered in the
+cycle between the third and the fourth edge is still taken and is lost. After
+the reset the port discards beats until one with ``tuser[0]`` = 1. The rest of
+a frame that the source sends after the reset is therefore dropped and does
+not shift into the next frame's pixels. A ring reset has no effect on the
+port.
 
 5 Map Stream
 ============
@@ -352,9 +354,9 @@ every cycle. ``arc_out_data`` carries ``arc_in_data`` of the cycles in which
 ``arc_in_valid`` is high, four cycles later, and holds the last such word
 while ``arc_out_valid`` is low. The first stage loads ``arc_in_data`` in every
 cycle, but the output still holds, because each 256-bit half of stages 2 to 4
-is clocked only when its own copy of valid is high. Before the first valid
-word ``arc_out_data`` is undefined. The bus has no back-pressure and no reset.
-Its stages flush within four cycles, so ``arc_out_valid`` is unknown only
+is clocked only when its copy of valid is high. Before the first valid word
+``arc_out_data`` is undefined. The bus has no back-pressure and no reset.
+Because its stages flush within four cycles, ``arc_out_valid`` is unknown only
 until four cycles after ``arc_in_valid`` is first driven.
 
 7 Control Ring
@@ -374,15 +376,16 @@ whole.
 7.2 Messages
 ------------
 
-Every message is three words, in the order below.
+Each message is three words, in the order below.
 
 ====  =======  ==============================================================
 Word  first    Content
 ====  =======  ==============================================================
 0     1        Header
 1     0        Register address
-2     0        Data: the value to write, 0 for a read (ignored), the read or written
-               value in an OK response, the error code in an ERROR response
+2     0        Data, which is the value to write, 0 for a read (ignored),
+               the value read or written in an OK response, or the error
+               code in an ERROR response
 ====  =======  ==============================================================
 
 The header fields are given below. Bits [3:0] are sent as 0 and ignored on
@@ -401,23 +404,22 @@ Bits       Field
 
 The stations of one engine are passed in the order ring_in, top (hop 0), NW
 (hop 1), NE (hop 2), SE (hop 3), SW (hop 4), ring_out. A command is executed
-by the station at which its hop count is 0. Each station that passes a
-command on lowers its hop count by 1, so a command that leaves ``ring_out``
-has a hop count 5 lower than it had at ``ring_in``. Responses are passed on
-unchanged. A ring has one master, which drives ``ring_in`` of the first
-engine and takes ``ring_out`` of the last. Two masters are not supported.
+by the station at which its hop count is 0. Each station that passes a command
+on lowers its hop count by 1. A command that leaves ``ring_out`` therefore has
+a hop count 5 lower than it had at ``ring_in``. Responses are passed on
+unchanged. A ring has one master, which drives ``ring_in`` of the first engine
+and takes ``ring_out`` of the last. Two masters are not supported.
 
 7.4 Execution
 -------------
 
 A station that takes a command with hop count 0 executes it and sends a
-response in its place. The response carries operation 2 (OK) or 3 (ERROR),
-hop count 0, the command's address, and in the data word the register value
-for a read, the value written for a write, or the error code. A write to a
-read-only register is ignored and answered OK. Messages never overtake one
-another, so responses leave ``ring_out`` in the order in which their commands
-entered ``ring_in``. The master may have several messages on the ring at
-once.
+response in its place. The response carries operation 2 (OK) or 3 (ERROR), hop
+count 0, the command's address, and in the data word the register value for a
+read, the value written for a write, or the error code. A write to a read-only
+register is ignored and answered OK. Messages do not overtake one another.
+Responses therefore leave ``ring_out`` in the order in which their commands
+entered ``ring_in``. The master may have several messages on the ring at once.
 
 The error codes are listed below.
 
@@ -448,9 +450,9 @@ Discarded words are taken, with ``ready`` high, and are not passed on.
 A change of ``ring_rst_n`` reaches the top station at the third ``ring_clk``
 edge that samples it and the slice stations one edge later.
 ``ring_in_ready`` is low from the third edge that samples ``ring_rst_n`` low
-until the third that samples it high, so no word is taken at the port while
+until the third that samples it high, and no word is taken at the port while
 the top station is in reset. ``ring_out_valid`` comes from the last slice
-station and goes low at the fifth edge, so a word on ``ring_out`` can still
+station and goes low at the fifth edge, and a word on ``ring_out`` can still
 be taken until then. Words inside the stations are lost, and no response is
 sent for them. A window command that was crossing may or may not have taken
 effect. The registers of all five stations return to their reset values. A
@@ -487,7 +489,7 @@ Addr   Name             Access    Reset               Content
 ----------
 
 The STATUS bits are listed below. Bits [3:0] are sticky and cleared by
-writing 1. Writes to the other bits are ignored. Straight after a ring reset
+writing 1. Writes to the other bits are ignored. Directly after a ring reset
 STATUS reads 0x0200 while the core runs, because bit 9 stays 1 until the full
 copy of section 8.3 has reached the core.
 
@@ -536,15 +538,15 @@ Specification, section 7.
 STATUS bits [7:0], FRAMES_OUT and FRAMES_DROPPED are kept in the core and
 read from the latest snapshot that the core has sent. While both domains are
 out of reset, a change in the core is seen in a read at most 32 ``ring_clk``
-cycles later, at the nominal clocks.
-Each read returns one whole snapshot, but reads of different registers may
-come from different snapshots. FRAMES_OUT counts a frame when its pixel 1023
-has been taken. FRAMES_DROPPED counts dropped count frames only.
+cycles later, at the nominal clocks. Each read returns one whole snapshot,
+but reads of different registers may come from different snapshots.
+FRAMES_OUT counts a frame when its pixel 1023 has been taken. FRAMES_DROPPED
+counts dropped count frames only.
 
 A write of 1 to a sticky bit clears it in the core, where the clear is
 applied with the next handshake. A read may return the old bit until a
 snapshot taken after the clear has arrived. An event in the cycle in which
-the clear is applied, or later, sets the bit again, so the event wins.
+the clear is applied, or later, sets the bit again, and the event wins.
 
 A core reset clears the sticky bits, CAL_VALID and both counters in the core.
 Until the first snapshot after the reset arrives, a read returns the last
@@ -645,7 +647,7 @@ for certain only when the slice is idle and takes no ``pix_``, ``res_`` or
 certain only when the slice is in build or sweeps for that whole time.
 Otherwise either OK or ERROR 1 is correct.
 
-A window access never delays a frame. An access that is served during a
+A window access does not delay a frame. An access that is served during a
 fill or a drain is ordered with the frame's accesses by the cycle in
 which it is made, and the engine does not protect the frame's memories from
 it. After an ERROR 2 the memory word is unknown and a write must be
@@ -657,8 +659,8 @@ repeated.
 The formats of all fields are given in Vellum-MDE Arithmetic, section 2.
 Signed fields are two's complement, and a format uI.F or sI.F has F fraction
 bits. The map values are in the units of the estimate (s9.12). The flag
-compares the K-edge estimate with KEDGE_THRESHOLD x 32, so one LSB of the
-threshold is 2^-7 of a basis unit.
+compares the K-edge estimate with KEDGE_THRESHOLD x 32. One LSB of the
+threshold is therefore 2^-7 of a basis unit.
 
 11 Concurrent Requests
 ======================
@@ -669,18 +671,18 @@ given below.
 =====================  =================================================================
 Requests               Outcome
 =====================  =================================================================
-Plane and counts       A calibration plane's beats wait until every count frame taken
-                       before it has finished its build. A later count frame is taken
+Plane and counts       A calibration plane's beats wait until all count frames taken
+                       before it have finished their build. A later count frame is taken
                        only after the plane has ended, because frames are taken in
                        stream order.
 Window and frame       The access is served only when the slice is idle and takes no
                        port pulse in the cycle before the access cycle, else ERROR 1
                        (section 9.3). Frames are not delayed.
-Window and core reset  ERROR 2, ahead of every other outcome (section 9.3).
+Window and core reset  ERROR 2, ahead of all other outcomes (section 9.3).
 Window and ring reset  The command is lost without a response. The access may or may
                        not have been made.
 Drain and next build   They run together. The build uses the calibration memories, the
-                       normal systems and its own tile bank, and the drain uses the
+                       normal systems and its tile bank, and the drain uses the
                        estimate memory and the other bank.
 Drain and next sweeps  The sweeps wait until the drain has finished.
 Map back-pressure      The drain stops reading while eight words are queued or on

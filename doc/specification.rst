@@ -2,9 +2,9 @@
 .. specification.rst  Function, clocks, resets and data flow
 .. ===========================================================================
 
-==========================
+========================
 Vellum-MDE Specification
-==========================
+========================
 
 1 Design
 ========
@@ -18,18 +18,18 @@ regularization pulls each estimate toward its four neighbors. For each pixel
 it sends a virtual non-contrast value, a K-edge map value and a flag that
 marks a K-edge value above a programmed threshold.
 
-The block has one top level, ``vellum_mde``, which holds four placements of
+The block has one top level, ``vellum_mde``, which contains four placements of
 one hardened slice, ``mde_slice``. Each slice solves a 16 x 16-pixel quadrant
-and contains nine SRAMs, so all 36 SRAMs of the block sit in the slices. The
-top contains the two stream ports, eight log lanes, the distribution spine,
-the frame sequencer, the map former, the control-ring station with all
-configuration registers, and four pipeline stages of a neighboring engine's
-archive bus. The first estimate was 26,000 cells a slice and 16,000 at the
-top. The frozen RTL synthesizes to 73,987 cells a slice at six
-multipliers (Run Records, Slice Cell Count, section 4), and the block places
-with 20,705 cells of its own and 4,153 taps (Run Records, Block Placement on
-Slices, section 4). These are the planned sizes from RTL freeze on, and the
-design is neither padded nor cut to meet the estimate.
+and contains nine SRAMs, and all 36 SRAMs of the block are placed in the
+slices. The top contains the two stream ports, eight log lanes, the
+distribution spine, the frame sequencer, the map former, the control-ring
+station with all configuration registers, and four pipeline stages of a
+neighboring engine's archive bus. The first estimate was 26,000 cells a slice
+and 16,000 at the top. The frozen RTL synthesizes to 73,987 cells a slice at
+six multipliers (Run Records, Slice Cell Count, section 4), and the block
+places with 20,705 top-level cells and 4,153 taps (Run Records, Block
+Placement on Slices, section 4). These are the planned sizes from RTL freeze
+on, and the design is neither padded nor cut to meet the estimate.
 
 The arithmetic is defined to the bit in Vellum-MDE Arithmetic. The ports and
 registers are specified in Vellum-MDE Interface, and the layout, pin
@@ -78,15 +78,15 @@ OCV.
 
 The ``clk`` root is at the south end of the spine. The top tree runs up the
 spine to the four slice clock pins and to the top's registers, and each slice
-builds its own tree. The top's registers are balanced to the mean register
+builds a separate tree. The top's registers are balanced to the mean register
 latency that the slice views give. The archive stages are port registers too
-and stay on the same tree, balanced with the other port registers within
-30 ps of the mean register arrival. Every port budget counts from that mean,
-which is the same in two abutting engines, so both ends of an archive path
-between engines carry the same insertion delay and the archive budgets hold
-as stated. A short early branch for the stages would put them about 200 ps
-from the mean, outside the 5% of the period (44.4 ps) that sign-off allows a
-port register.
+and stay on the same tree, balanced with the other port registers within 30 ps
+of the mean register arrival. All port budgets are counted from that mean.
+Because the mean is the same in two abutting engines, both ends of an archive
+path between engines carry the same insertion delay, and the archive budgets
+hold as stated. A short early branch for the stages would put them about
+200 ps from the mean, outside the 5% of the period (44.4 ps) that sign-off
+allows a port register.
 
 4 Resets
 ========
@@ -94,12 +94,12 @@ port register.
 4.1 Structure
 -------------
 
-Each reset port enters a two-flop synchronizer (``mde_sync``) in its own
-clock domain in the top. The synchronized reset passes one register in the
+Each reset port enters a two-flop synchronizer (``mde_sync``) in its clock
+domain in the top. The synchronized reset passes one register in the
 top, enters each slice on its ``rst_n`` or ``ring_rst_n`` port and passes one
 more register there. Outside ``scan_mode`` the top's logic therefore sees a
 change of a reset port at the third edge of its clock that samples it, and
-the slices see it at the fourth. Every flip-flop uses a synchronous reset,
+the slices see it at the fourth. All flip-flops use a synchronous reset,
 because no ASAP7 scan flip-flop has an asynchronous one. In ``scan_mode``
 the synchronized reset is replaced by the port, through a multiplexer after
 the synchronizer. The path from each reset port to its synchronizer is
@@ -133,7 +133,7 @@ Ring registers           Kept                          Defaults, committed set
 Core's configuration     Full copy of the committed    Kept, then a full copy of
                          set after the reset           the defaults after the
                                                        reset
-Ring stations            Run on, window commands       Every ready low, words
+Ring stations            Run on, window commands       All ready signals low, words
                          answered with an error        inside the stations lost,
                                                        each station waits for a
                                                        first word
@@ -152,11 +152,11 @@ Each reset must be held until it has reached and cleared all flip-flops of
 its domain, and until the other domain has sampled it at two edges of its
 synchronizer. Only then do the other domain's ends of the configuration,
 status and window crossings abandon their transfers, and only then is the
-error answer of a window command guaranteed. The table below derives each
-minimum. Two ``ring_clk`` periods (8.0 ns) are just over nine ``clk``
-periods, and two ``clk`` periods (1.8 ns) fit in one ``ring_clk`` period.
-Data registers without reset hold no control state, so the clearing edge
-covers them.
+error answer of a window command guaranteed. Two ``ring_clk`` periods
+(8.0 ns) are just over nine ``clk`` periods, and two ``clk`` periods (1.8 ns)
+fit in one ``ring_clk`` period. Data registers without reset hold no control
+state, and the clearing edge covers them. The table below derives each
+minimum.
 
 ========================================  ===============  ====================
 Step                                      rst_n (clk)      ring_rst_n (ring_clk)
@@ -173,7 +173,7 @@ Minimum, rounded up                       16               8
 A ring reset also sets the core end of the configuration and status
 crossings idle. That end sees it through a two-flop synchronizer on ``clk``
 fed from the ring reset register in the top, with no distribution register
-on the way, so the ring column already covers it at the nominal periods. It
+on the way, and the ring column already covers it at the nominal periods. It
 needs the ring reset to span two ``clk`` edges, which 8 ``ring_clk`` cycles
 do whenever ``clk`` runs at more than a quarter of the ``ring_clk``
 frequency. When both resets are asserted together, each must meet its
@@ -194,9 +194,9 @@ and a local address and writes the word through the slice's ``pix_`` port,
 into a tile bank for counts and into the plane's calibration memory for
 calibration words, which are written as they arrive.
 
-Local coordinates are mirrored with the slice, so local row 0 and local
-column 0 lie on the module's outer edge in all four quadrants and the four slices
-run identical schedules. The mapping is given in Vellum-MDE Interface,
+Local coordinates are mirrored with the slice. Local row 0 and local column 0
+therefore lie on the module's outer edge in all four quadrants, and the four
+slices run identical schedules. The mapping is given in Vellum-MDE Interface,
 section 4.
 
 The sequencer starts the build and then the sweeps of all four slices in the
@@ -210,8 +210,8 @@ function.
 5.2 Slice memories
 ------------------
 
-Each SRAM is single-port and takes one access a cycle. Each slice holds the
-memories below, with one word for each of its 256 pixels.
+Each SRAM is single-port and takes one access a cycle. Each slice contains
+the memories below, with one word for each of its 256 pixels.
 
 =====================  ==================  ==================================
 Memory                 Macro               Content of a pixel's word
@@ -228,8 +228,8 @@ Estimates              256x64              Red pixels' estimates
 The field layouts are given in Vellum-MDE Arithmetic, section 4. The build
 writes the black starting values into the tile bank after it has read each
 word, and the red and black estimates then stay split between the estimate
-memory and that bank, so no memory takes more than one access for each sweep
-update. The tile bank is released after the drain.
+memory and that bank. No memory therefore takes more than one access for each
+sweep update. The tile bank is released after the drain.
 
 5.3 Phases and budget
 ---------------------
@@ -241,12 +241,13 @@ and writes K and c, at 112 products a pixel. A sweep update costs nine
 products. All products go through one shared array of ``SOLVER_MULTIPLIERS``
 pipelined multipliers (M below) under a fixed schedule that packs products
 across pixels. Pipeline prologues and phase turn-arounds do not shrink with
-M, so they are held to 256 cycles a frame, which is the slack at M = 8.
+M. They are held to 256 cycles a frame, which is the slack at M = 8.
 
 In each slice a frame takes 28,672 build products (256 pixels of 112) and
-18,432 sweep products (eight sweeps of 256 updates of nine). The budget for each accepted M is given in the table below,
-with the products divided by M and rounded up. The figures are planned until
-the schedule simulation (``model/schedule_sim.py``) has run for each M.
+18,432 sweep products (eight sweeps of 256 updates of nine). The budget for
+each accepted M is given in the table below, with the products divided by M
+and rounded up. The figures are planned until the schedule simulation
+(``model/schedule_sim.py``) has run for each M.
 
 ===  ===========  ===========  ==============  ======  ================
 M    Build        Sweeps       Turn-arounds    Total   Limit 49,152 / M
@@ -260,14 +261,14 @@ M    Build        Sweeps       Turn-arounds    Total   Limit 49,152 / M
 At M = 6 the planned interval of 8,192 cycles (7.3 us) gives about 137,000
 frames a second, ahead of the module's 100,000 (11,250 cycles). The next
 frame's build overlaps the previous drain, and its fill overlaps the previous
-build and sweeps, so the interval is set by the build, the sweeps and the
-turn-arounds alone.
+build and sweeps. The interval is therefore set by the build, the sweeps and
+the turn-arounds alone.
 
 5.4 Sweeps and borders
 ----------------------
 
-The eight sweeps update the pixels in red-black order in local coordinates,
-so the pixels of one color are independent and the multiplier array stays
+The eight sweeps update the pixels in red-black order in local coordinates.
+The pixels of one color are independent, which keeps the multiplier array
 full. Each update reads its K and c once. The other color's estimates are
 read once a half-sweep into a three-row window of flip-flops, and the first
 rows of the next half-sweep are read in the free slots of the current one.
@@ -276,9 +277,9 @@ The slices run in lockstep, because they start in the same cycle and the
 schedule has fixed length. A pixel on local column 15 takes its fourth
 neighbor from a shadow register that holds the estimate of the facing pixel
 across the spine, and a pixel on local row 15 from one across the channel.
-Each slice holds 2 x 16 shadow registers of 63 bits. Facing pixels have the
-same local position and are updated in the same cycle, so each reads the old
-value before the new one can arrive. Each estimate of a pixel on local
+Each slice contains 2 x 16 shadow registers of 63 bits. Facing pixels have the
+same local position and are updated in the same cycle. Each therefore reads
+the old value before the new one can arrive. Each estimate of a pixel on local
 column 15 or row 15, and each starting value written by the build, leaves
 the writing slice from a register and enters the reading slice into a
 register, with no register in the top between. A value written in cycle w is
@@ -291,8 +292,8 @@ being written.
 6.1 Crossings
 -------------
 
-The configuration lives only in the top's ring station. All transfers between
-the two clock domains use the crossings in the table below.
+The configuration is held only in the ring station of the top. All transfers
+between the two clock domains use the crossings in the table below.
 
 =====================  ================  ================================
 Crossing               Direction         Method
@@ -310,18 +311,18 @@ Ring reset flag        Ring to core      Two-flop synchronizer
 
 The two ends of each four-phase crossing go idle while either reset is
 asserted. The phase field of a slice changes one bit at a time (idle, build,
-idle, sweep), so it can be synchronized bit by bit.
+idle, sweep), which allows it to be synchronized bit by bit.
 
 6.2 COMMIT
 ----------
 
 Ring writes to LAMBDA, VNC_WATER, VNC_CALCIUM and KEDGE_THRESHOLD change only
 the ring registers. A write to COMMIT copies the four registers into the
-committed set and sends the whole set to the core in one crossing, so the
-core's copy changes in one step. After either reset ends, the core requests a
-full copy of the committed set, so the core's copy equals the committed set
-once both domains are out of reset. After a ring reset that copy holds the
-defaults. COMMIT reads 1 until the core holds the committed set.
+committed set and sends the whole set to the core in one crossing. The core's
+copy therefore changes in one step. After either reset ends, the core requests
+a full copy of the committed set, and the core's copy then equals the
+committed set once both domains are out of reset. After a ring reset that copy
+holds the defaults. COMMIT reads 1 until the core holds the committed set.
 
 6.3 Status return
 -----------------
@@ -359,10 +360,10 @@ coefficients and threshold from the first frame whose drain starts after
 it. A frame whose build starts before the crossing and whose drain starts
 after it uses the old LAMBDA and the new map values, each taken whole from
 one committed set. A crossing that completes in the cycle of a build or drain
-start applies from the next frame. To give every frame one configuration, a
+start applies from the next frame. To give each frame one configuration, a
 commit is made when no frame is between its build start and its drain start.
 
-Output back-pressure holds the drain, so the next frame's sweeps wait and,
+Output back-pressure holds the drain. The next frame's sweeps then wait, and
 once both tile banks are held, ``s_axis_det_tready`` stays low.
 
 8 Exceptional Inputs
@@ -373,9 +374,9 @@ once both tile banks are held, ``s_axis_det_tready`` stays low.
 
 A frame is well formed when its first beat carries the first-beat flag, its
 beat 1023 carries ``tlast`` and no other beat carries either. A malformed
-count frame is dropped before its build and frees its tile bank, so it gives
-no output. A count frame that arrives while any calibration plane is invalid
-is dropped too, and so is a frame of undefined kind. Each case sets its own
+count frame is dropped before its build, frees its tile bank and gives no
+output. A count frame that arrives while any calibration plane is invalid is
+dropped too, and so is a frame of undefined kind. Each case sets a separate
 sticky status bit, and dropped count frames are counted. The port rules and
 the status are given in Vellum-MDE Interface, section 4.5.
 
@@ -383,15 +384,15 @@ A plane clears its valid bit when it starts and sets it when it completes
 with the right length. A malformed plane leaves its bit clear, and a core
 reset clears all four bits, because a reset in the middle of a plane leaves
 its memory partly written. Count frames are dropped until all four bits are
-set, so such a plane must be sent again before counts are solved.
+set. Such a plane must therefore be sent again before counts are solved.
 
 8.2 Zero counts
 ---------------
 
 A count of 0 gives a bin with no weight, which adds nothing to the pixel's
-system. A pixel whose eight counts are all 0 has no data term, so its c is 0
-and its estimate is formed from its neighbors alone. With LAMBDA at 0, that
-pixel is singular.
+system. A pixel whose eight counts are all 0 has no data term. Its c is
+therefore 0, and its estimate is formed from its neighbors alone. With LAMBDA
+at 0, that pixel is singular.
 
 8.3 Saturation and near-singular systems
 ----------------------------------------
@@ -399,16 +400,16 @@ pixel is singular.
 Each intermediate value that can overflow is saturated at its width, as
 defined in Vellum-MDE Arithmetic, sections 5 to 7, and no status or map bit
 marks a saturated value. A count of 65535 gives the largest log value and
-weight code. A pixel whose regularized system has no positive diagonal or no positive
-determinant is singular and writes K = 0 and c = 0 (Vellum-MDE Arithmetic,
-section 5). A nearly singular system with a positive determinant is solved
-normally, and its large entries saturate at 21 bits. With LAMBDA at 0, K is 0
-and the sweeps leave each pixel at its c.
+weight code. A pixel whose regularized system has no positive diagonal or no
+positive determinant is singular and writes K = 0 and c = 0 (Vellum-MDE
+Arithmetic, section 5). A nearly singular system with a positive determinant
+is solved normally, and its large entries saturate at 21 bits. With LAMBDA
+at 0, K is 0 and the sweeps leave each pixel at its c.
 
 9 Scan and Clock Gating
 =======================
 
-Full scan covers every flip-flop, the synchronizer stages included. The flow
+Full scan covers all flip-flops, the synchronizer stages included. The flow
 swaps the flip-flops for scan flip-flops (SDFH) and stitches them by location
 with a project script, because the stock scan replacement fails on
 ASAP7. Each level has separate chains, and each chain holds the flip-flops of
@@ -418,9 +419,9 @@ section 6.
 
 In ``scan_mode`` the resets are taken from the ports. ``scan_en`` selects
 shift. Clock gates are ICG cells behind the wrapper ``mde_clock_gate``, with
-their test enable driven by ``scan_en``, so every gated clock runs during
-shift. In capture, the gates of the slices are held open by ``scan_mode``
-and those of the top follow their functional enables.
+their test enable driven by ``scan_en``. All gated clocks therefore run during
+shift. In capture, the gates of the slices are held open by ``scan_mode`` and
+those of the top follow their functional enables.
 
 10 Test Plan
 ============
@@ -428,7 +429,7 @@ and those of the top follow their functional enables.
 The reference model (``model/mde_model.py``) is bit-exact with the RTL and
 writes the vectors in ``tests/cases``. The top-level testbench is written
 from this specification and from Vellum-MDE Interface by an author other than
-the RTL's. It tests the slices where they stand. Its runs are listed in the
+the RTL's. It tests the slices in place in the top. Its runs are listed in the
 table below, and together they take less than 40 seconds.
 
 ========================  ======================================================
@@ -447,7 +448,7 @@ Run                       Content
 ``test=both_resets``      Both resets together from a random state
 ``test=reset_crossing``   Each reset at its minimum length in each cycle of a
                           configuration, status and window crossing
-``test=config_change``    Commits while frames run, each frame checked against 
+``test=config_change``    Commits while frames run, each frame checked against
                           the committed set of its build and drain starts
 ``test=malformed_edge``   Malformed frames, undefined kinds, zero counts,
                           saturated and singular pixels
@@ -461,8 +462,8 @@ interval for each M from 5 to 8 against 49,152 / M. A four-state simulation
 checks that no control output is unknown after reset, and a scan shift
 simulation passes a pattern through each chain. The first global route of
 the placed slice must show no overflow, and a utilization script checks the
-placed and the final slice against 54%. The testbench runs on the RTL and on the
-netlists in sign-off.
+placed and the final slice against 54%. The testbench runs on the RTL and on
+the netlists in sign-off.
 
 11 Sizing Parameter
 ===================
