@@ -258,6 +258,57 @@ module vellum_mde_tb;
     if (ring_rst_n && ring_high_edges > 2) ring_low_edges = 0;
   end
 
+  // The top's logic samples its reset from the fourth edge that samples the
+  // port low to the third that samples it high, and the slices' logic one
+  // edge later at both ends. No transfer may complete at those edges. Only
+  // test=reset_handshake judges them, because other runs offer transfers
+  // there too and the RTL takes one (Vellum-MDE Testbench, section 11).
+
+  bit judge_reset_transfers = 1'b0;
+  int core_fall_edges       = 0;
+  int core_rise_edges       = 0;
+  int ring_fall_edges       = 0;
+  int ring_rise_edges       = 0;
+
+  function automatic string reset_edge(string port, int fall_edges, int rise_edges);
+    if (rise_edges == 0) return $sformatf("edge %0d that samples %s low", fall_edges, port);
+    return $sformatf("edge %0d that samples %s high again", rise_edges, port);
+  endfunction
+
+  always @(posedge clk) begin : core_transfer_monitor
+    string at;
+    if (!rst_n) begin
+      core_fall_edges++;
+      core_rise_edges = 0;
+    end else if (core_fall_edges != 0) begin
+      core_rise_edges++;
+    end
+    at = reset_edge("rst_n", core_fall_edges, core_rise_edges);
+    if (judge_reset_transfers && core_fall_edges >= 4 && core_rise_edges <= 3) begin
+      if (s_axis_det_tvalid && s_axis_det_tready)
+        error({"s_axis_det beat taken at clk ", at, ", with the detector port logic in reset"});
+      if (m_axis_map_tvalid && m_axis_map_tready)
+        error({"m_axis_map word taken at clk ", at, ", with the map former in reset"});
+    end
+    if (core_rise_edges == 3) core_fall_edges = 0;
+  end
+
+  always @(posedge ring_clk) begin : ring_transfer_monitor
+    string at;
+    if (!ring_rst_n) begin
+      ring_fall_edges++;
+      ring_rise_edges = 0;
+    end else if (ring_fall_edges != 0) begin
+      ring_rise_edges++;
+    end
+    at = reset_edge("ring_rst_n", ring_fall_edges, ring_rise_edges);
+    if (judge_reset_transfers && ring_fall_edges >= 4 && ring_rise_edges <= 3 && ring_in_valid && ring_in_ready)
+      error({"ring_in word taken at ring_clk ", at, ", with the top station in reset"});
+    if (judge_reset_transfers && ring_fall_edges >= 5 && ring_rise_edges <= 4 && ring_out_valid && ring_out_ready)
+      error({"ring_out word taken at ring_clk ", at, ", with the last slice station in reset"});
+    if (ring_rise_edges == 4) ring_fall_edges = 0;
+  end
+
   // ===========================================================================
   // Detector stream
   // ===========================================================================
@@ -2061,6 +2112,94 @@ module vellum_mde_tb;
   end
 
   // ===========================================================================
+  // test=reset_handshake
+  // ===========================================================================
+
+  // Each reset is asserted just after a falling edge and held for its minimum
+  // length, counted in rising edges. The values seen at the falling edge after
+  // rising edge N are those that edge N + 1 samples.
+
+  // A detector beat is offered in every cycle, and a map word held since before
+  // the reset is offered with tready high from the fourth edge on.
+  task automatic core_reset_with_transfers();
+    @(negedge clk);
+    if (m_axis_map_tvalid !== 1'b1) error("no map word held as the core reset starts");
+    rst_n = 1'b0;
+    for (int count = 1; count <= CORE_RESET_CYCLES; count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (count == 2) map_ready_percent = 100;
+      if (count == 3) begin
+        if (s_axis_det_tvalid !== 1'b1) error("no detector beat offered at the fourth edge of the core reset");
+        if (m_axis_map_tready !== 1'b1) error("m_axis_map_tready low at the fourth edge of the core reset");
+      end
+      if (count == 8) begin
+        det_flush = 1'b1;
+        abandon_output();
+      end
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // A response is held on ring_out with ring_out_ready low, and is offered
+  // ready from the fifth edge on. A read is offered at ring_in from the fourth
+  // edge, while the top station is idle, and must be answered after the reset.
+  task automatic ring_reset_with_transfers();
+    @(negedge ring_clk);
+    if (ring_out_valid !== 1'b1) error("no response held on ring_out as the ring reset starts");
+    if (!ring_idle()) error("ring_in words still offered as the ring reset starts");
+    ring_lenient = 1'b1;
+    ring_rst_n   = 1'b0;
+    for (int count = 1; count <= RING_RESET_CYCLES; count++) begin
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      if (count == 2) post_expect(0, REG_ID, ID_VALUE);
+      if (count == 3) begin
+        ring_ready_percent = 100;
+        if (ring_in_valid !== 1'b1 || ring_in_first !== 1'b1)
+          error("no message offered at ring_in at the fourth edge of the ring reset");
+      end
+      if (count == 4 && ring_out_ready !== 1'b1) error("ring_out_ready low at the fifth edge of the ring reset");
+    end
+    ring_rst_n = 1'b1;
+  endtask
+
+  initial begin : reset_handshake_run
+    longint limit;
+    if (selected("reset_handshake")) begin
+      watchdog_ns = 6.0e4;
+      load_case("workload");
+      power_up();
+      apply_config(1);
+      judge_reset_transfers = 1'b1;
+
+      // core reset in a drain held by the map receiver, stray beats offered
+      send_planes();
+      send_frame(1, 0);
+      expect_frames(1, 0, 1);
+      wait_words(200, "drain");
+      map_ready_percent = 0;
+      wait_cycles(50);
+      repeat (64) det_queue.push_back(stray_beat());
+      wait_cycles(8);
+      core_reset_with_transfers();
+      after_core_reset("core reset with transfers offered", 16'h0, config_one[0]);
+
+      // ring reset with a response held at ring_out
+      ring_ready_percent = 0;
+      ring_post(OP_READ, 0, REG_SCRATCH, 16'h0);
+      limit = cycle + RING_TIMEOUT;
+      while (!(ring_idle() && ring_out_valid) && cycle < limit) @(posedge clk);
+      wait_ring_cycles(4);
+      ring_reset_with_transfers();
+      ring_sync();
+      ring_settle();
+      reg_expect(0, REG_SCRATCH, 16'h0);
+      finish_run();
+    end
+  end
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
 
@@ -2075,7 +2214,7 @@ module vellum_mde_tb;
     test_name = name;
     case (name)
       "workload", "cal_behind", "backpressure", "core_reset", "ring_reset", "both_resets", "reset_crossing",
-      "config_change", "malformed_edge", "archive", "registers", "scan_reset": ;
+      "config_change", "malformed_edge", "archive", "registers", "scan_reset", "reset_handshake": ;
       default: begin
         error({"unknown test ", name});
         finish_run();
