@@ -62,8 +62,16 @@ repair_clock_inverters
 # Without the default rule on the root nets: repair after the tree stops on
 # ODB-0445 with it. With both corners loaded the builder finds no master for
 # its dummy loads (CTS-0118), so it balances without them.
+#
+# Trunk wires get a buffer at least every 100 um. Unbuffered, a level-1 net
+# ran 300 um of global route to its leaves, whose inputs then read twice the
+# tree stage's slew, and the raw-data clock gate arrived 97 ps later at the
+# global route than at the tree stage. With the limit the gap was 53 ps and
+# the global route read -184.8 ps of setup before repair, against -297.1 ps
+# (Slice Back End of the Frozen RTL, section 15).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+    -distance_between_buffers 100
 
 # The builder clusters a register that sits far from the others of its clock
 # with the nearest group: the ring_clk register of ring_rst_n, placed at its
