@@ -295,7 +295,10 @@ A change of ``rst_n`` reaches the port logic at the third ``clk`` edge that
 samples it, through the synchronizer and its register. Because ``tready`` is a
 register of that logic, it goes low at the fourth edge that samples ``rst_n``
 low and rises at the fourth edge that samples it high. A beat offered in the
-cycle between the third and the fourth edge is still taken and is lost. After
+cycle between the third and the fourth edge is still taken and is lost. This
+breaks the rule that no port accepts a transfer while the logic behind it is
+in reset (Vellum-MDE Specification, section 4.2). The testbench run
+``reset_handshake`` shows it, and it is a listed miss of the frozen RTL. After
 the reset the port discards beats until one with ``tuser[0]`` = 1. The rest of
 a frame that the source sends after the reset is therefore dropped and does
 not shift into the next frame's pixels. A ring reset has no effect on the
@@ -341,7 +344,8 @@ the engine as given in Vellum-MDE Specification, section 7.
 ``tvalid`` goes low at the fourth ``clk`` edge that samples ``rst_n`` low,
 as ``tready`` of the detector stream does, and stays low until the first word
 of a frame solved after the reset. A word that is held on the port in the
-cycle before that edge can still be taken. A core reset in the middle of a
+cycle before that edge can still be taken, which breaks the same rule as
+the detector stream does (section 4.7). A core reset in the middle of a
 drain ends that frame short, without ``tlast``, and the receiver realigns on
 the next ``tuser``. The frame number restarts at 0, and the words queued in
 the map former are lost. A ring reset has no effect on the port.
@@ -453,7 +457,7 @@ edge that samples it and the slice stations one edge later.
 until the third that samples it high, and no word is taken at the port while
 the top station is in reset. ``ring_out_valid`` comes from the last slice
 station and goes low at the fifth edge, and a word on ``ring_out`` can still
-be taken until then. Words inside the stations are lost, and no response is
+be taken until then, which breaks the same rule (section 4.7). Words inside the stations are lost, and no response is
 sent for them. A window command that was crossing may or may not have taken
 effect. The registers of all five stations return to their reset values. A
 core reset has no effect on the ring words, but window commands are then

@@ -682,3 +682,132 @@ section 10 in runs/signoff.csv, which this run did not replace. The own
 checks on the same slice read 54.88% utilization (cells 12,517 um2), over
 the 54.5% that the check allows, 1.37% SLVT cells, and 0.58% VDD and 0.61%
 VSS of IR drop at the current block grid's feed points.
+
+15 Scan Runs by Clock Branch and the Repair in the Route's Session
+==================================================================
+
+15.1 Hold Misses at the Tree Stage
+----------------------------------
+
+The tree stage of section 13 placed 5,239 hold buffers (3,098 endpoints at
+either corner inside its 8 ps margin), about 300 um2 of cells. Its tree was
+built again from the same placement in a build folder of its own and timed
+at SS before any repair. Of the 1,057 hold misses, 788 were scan inputs
+whose chain neighbour sat on another clock branch, nearly all from a
+register behind a clock gate into an ungated one, and 269 were register
+inputs from slice input ports:
+
+.. code-block:: text
+
+   -135.2 ring_rst$_DFF_P_/SI              from input312
+    -56.0 u_border/spine_in_data[45]$_DFF_P_/D   from input109
+    -52.9 u_sweep.u_window.spine_shadow[42]$_DFFE_PP_/SI  from u_sweep.u_window.window_held[1][33]   window gate -> ungated
+    -51.6 u_build.g_operand[4].operand_a[22]$_DFF_P_/SI     from u_sweep.u_lanes.record_s[0][36]      record gate -> ungated
+
+The window gate (117), the normal-system gate (111), the raw-data gate (69)
+and the two record gates (56) fed most of the crossings. The chains were
+stitched by location alone, so they changed branch at almost every step
+through the gated registers.
+
+``flow/scripts/stitch.tcl`` now stitches each clock branch (the registers of
+one clock gate, or the ungated registers) as one run, in the serpentine
+order within it, and orders the runs by the serpentine place of their
+centres (commit 2a67eb8). The chains keep their lengths (3,986, 3,986 and
+3,987 flops on clk, 211 on ring_clk), and the floorplan check passes. On the
+same floorplan the tree stage then read:
+
+=============================  ================  ================
+Tree stage                     Chains by place   Chains by branch
+=============================  ================  ================
+Hold before repair, SS         -136.3 / -24,344  -103.0 / -9,396
+Hold before repair, FF         -85.2 / -24,134   -67.7 / -7,438
+Hold endpoints for the repair  3,098             606
+Hold buffers                   5,239             1,346
+Cells                          83,817            79,930
+Setup after repair, SS         +10.6 ps          +11.8 ps
+Hold after repair, FF          +4.7 ps           +7.1 ps
+=============================  ================  ================
+
+Slack pairs are worst and total negative slack in ps.
+
+15.2 Macro-Tree Clustering
+--------------------------
+
+The tree builder hangs the slice's 54 clock gates on a macro tree of their
+own, four to a leaf. Its level-1 net ``clknet_1_0_0_clk`` runs from
+(155, 63) um to a leaf buffer at (58, 70) um, and the global route reads a
+slew of 199 ps at that leaf's input against 90 ps at the tree stage. A tree
+with ``-macro_clustering_size 2 -macro_clustering_max_diameter 20`` read
+worse than the stock clustering at both estimates, so it was not taken:
+
+=====================  ==================  ==================
+Before repair, SS      Stock clustering    Size 2, 20 um
+=====================  ==================  ==================
+Placement estimate     -145.0 ps setup     -161.2 ps setup
+Global-route estimate  -246.3 ps setup     -306.3 ps setup
+Mean clk latency       389.0 ps            420.1 ps
+=====================  ==================  ==================
+
+The global route of this tree (commit 2a67eb8) read, before and after its
+repair:
+
+.. code-block:: text
+
+   groute: before repair, WC setup wns -200.2 ps tns -9206.6 ps, hold wns -2.9 ps tns -40.9 ps
+   groute: before repair, BC setup wns 160.0 ps tns 0.0 ps, hold wns -32.7 ps tns -3592.2 ps
+   [INFO RSZ-0032] Inserted 3702 hold buffers.
+   groute: WC setup wns 22.0 ps tns 0.0 ps, hold wns -76.1 ps tns -10565.4 ps
+   groute: BC setup wns 125.5 ps tns 0.0 ps, hold wns -47.8 ps tns -1263.2 ps
+
+Before the repair it read 148 ps of setup and 80 ps of hold (FF) better than
+the route of section 13. After the repair, on the live estimate of the
+incremental route, the registers behind the raw-data clock gate captured
+late again: ``clkbuf_leaf_13_clk/Y`` took 144.2 ps and the gate 111.3 ps at
+SS, and an SRAM read into ``u_build.raw_sensitivity2[4]`` missed hold by
+76.1 ps. The route was stopped before its detailed route.
+
+15.3 Trunk Buffers
+------------------
+
+The tree stage estimates clock wires on M5 over Steiner trees. The level-1
+net ``clknet_1_0_0_clk`` of the tree above ran 300 um of global route from
+its BUFx12 at (155, 63) um to four leaf buffers, one at (58, 70) um, whose
+input then read 199 ps of slew against 90 ps at the tree stage. Trees were
+built again from the same placement with ``-distance_between_buffers`` and
+timed before any repair, at both estimates:
+
+=========================  ==================  ==================  ==================
+Before repair              No limit            50 um               100 um
+=========================  ==================  ==================  ==================
+Placement estimate, SS     -145.7 ps setup     -96.3 ps setup      -86.2 ps setup
+Global route, SS setup     -297.1 / -73,939    -285.1 / -46,573    -184.8 / -32,007
+Global route, FF hold      -85.1 / -17,644     -137.3 / -28,060    -58.3 / -10,647
+Raw-data gate, placement   248.6 ps            238.4 ps            238.4 ps
+Raw-data gate, route       345.3 ps            387.7 ps            291.6 ps
+=========================  ==================  ==================  ==================
+
+Pairs are worst and total negative slack in ps. The raw-data gate rows give
+the clock's arrival at the gate's clock pin at SS. The 100 um limit took
+112 ps off the global route's setup miss and halved the gate's gap, and it
+is in the tree stage (commit 3e48d2d). The 50 um limit came out worse
+at the global route, for a reason that was not looked into.
+
+15.4 Repair Stage in a New Session
+----------------------------------
+
+The repair stage of section 14 was run again on the routed slice of that
+section with the guides of every kept net cleared, so that the detailed
+router saw guides only for the changed nets (6,085 guides, 2,512 and 2,141
+wires in track assignment). Its first pass then broke the kept nets apart
+(``Error: checkConnectivity break, net ...`` on 18,655 lines, on untouched
+nets such as ``u_station/request``) and read 4,230,706 violations at 90%.
+A router in a new session therefore neither keeps nor leaves alone the
+wires that it reads, and the stage in a session of its own still removes
+every signal wire and routes the whole level again.
+
+The router does follow database changes within the session in which it
+routed. The slice's repair stage now runs in the detailed route's session
+(``flow/scripts/route.tcl`` sources ``flow/scripts/eco.tcl`` with
+``ROUTE_ECO=1``), and no wire is removed there. The block's repair stage
+reads the final slice views, which exist only after the block has routed, so
+it keeps a session of its own.
