@@ -63,9 +63,10 @@ set stage_start [clock seconds]
 # callback). Its buffering moves stopped on global routes that they could not
 # rebuild (RSZ-0074), so the setup repair only swaps threshold voltages,
 # sizes cells and swaps pins. repair_design stops here in the same way
-# (RSZ-0074 on the slice), so slew is repaired at global route alone, 20%
-# inside its limits. The global-route repair aims inside the limits by the
-# measured gap, so this stage is left with a few endpoints.
+# (RSZ-0074 on the slice), so slew is repaired at global route, 20% inside
+# its limits, and here only by resizing drivers. The global-route repair
+# aims inside the limits by the measured gap, so this stage is left with a
+# few endpoints.
 global_route -start_incremental
 
 # A level may change its clock structure first
@@ -73,6 +74,106 @@ set pre_eco $::env(FLOW_DIR)/$level/pre_eco.tcl
 if {[file exists $pre_eco]} {
     source $pre_eco
 }
+
+# ------------------------------------------------------------------------------
+# Slew leftovers
+# ------------------------------------------------------------------------------
+
+# repair_design cannot buffer on a routed database (RSZ-0074), and the
+# global route's last setup repair, on the route's own estimate, left nets
+# over the slew limit (167 pins at SS on the slice). The driver of each such
+# net takes the next larger drive of its family, up to four times.
+proc drive_size {name} {
+    if {![regexp {^(.+?)x(p?)([0-9]+)(p[0-9]+)?([a-z]*)_(ASAP7_75t_[A-Z]+)$} $name -> family point whole fraction suffix vt]} {
+        return ""
+    }
+    set size [expr {$point eq "p" ? double("0.$whole") : double($whole)}]
+    if {$fraction ne ""} {
+        set size [expr {$size + double("0.[string range $fraction 1 end]")}]
+    }
+    return [list $family $vt $size]
+}
+
+# The next larger drive of a cell's family: a larger size at the same
+# threshold voltage, or else the same size at a faster one
+proc larger_master {master} {
+    lassign [drive_size [$master getName]] family vt size
+    if {$family eq ""} { return "" }
+    set speed {ASAP7_75t_R 0 ASAP7_75t_L 1 ASAP7_75t_SL 2}
+    set terms {}
+    foreach mterm [$master getMTerms] { lappend terms [$mterm getName] }
+    set best ""
+    set best_rank {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            lassign [drive_size [$other getName]] other_family other_vt other_size
+            if {$other_family ne $family} continue
+            if {$other_vt eq $vt && $other_size > $size} {
+                set rank [list 0 $other_size]
+            } elseif {$other_size == $size && [dict get $speed $other_vt] > [dict get $speed $vt]} {
+                set rank [list 1 [dict get $speed $other_vt]]
+            } else {
+                continue
+            }
+            set other_terms {}
+            foreach mterm [$other getMTerms] { lappend other_terms [$mterm getName] }
+            if {[lsort $other_terms] ne [lsort $terms]} continue
+            set lib_cell [get_lib_cells -quiet */[$other getName]]
+            if {![llength $lib_cell] || [get_property [lindex $lib_cell 0] dont_use]} continue
+            if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
+                ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+                set best $other
+                set best_rank $rank
+            }
+        }
+    }
+    return $best
+}
+
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set resized_for_slew 0
+for {set round 1} {$round <= 4} {incr round} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { lappend drivers [$candidate getInst] }
+        }
+    }
+    set drivers [lsort -unique $drivers]
+    set swapped 0
+    foreach inst $drivers {
+        if {[$inst isDoNotTouch]} continue
+        set larger [larger_master [$inst getMaster]]
+        if {$larger eq ""} continue
+        if {[$inst swapMaster $larger]} { incr swapped }
+    }
+    puts "eco: slew round $round, [llength $drivers] drivers, $swapped resized"
+    incr resized_for_slew $swapped
+    if {!$swapped} break
+}
+set over [slew_violators]
+puts "eco: [llength $over] pins over the slew limit after $resized_for_slew resizes: [lrange $over 0 19]"
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
 
 repair_timing -setup -setup_margin 10 -skip_last_gasp -sequence "vt_swap,sizeup,swap"
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
