@@ -646,3 +646,37 @@ and 5 were spacing violations against VSS at east archive pins next to the
 channel, whose stacks the channel rule had kept; the edge rule now
 overrides it (commit 1967f11). The block's repair stage, finish and
 sign-off did not run in this flow.
+
+14 Block with Scan Runs by Clock Branch and a 5 ps Hold Margin
+==============================================================
+
+The block was built again from its floorplan (commits 2a67eb8 to 3e48d2d)
+on the tree-stage views of the slice of Slice Back End of the Frozen RTL,
+section 15 (mean clk latency 322.1 ps at SS and 198.9 ps at FF in the
+views). Its scan chains now take each clock branch as one run (1,334 to
+1,335 flops on clk, 259 on ring_clk), and its global-route hold repair aims
+5 ps inside the limit instead of the slice's 15 ps. Before that repair the
+block held +7.8 ps at SS and +5.0 ps at FF; the repair added 4 buffers,
+against 1,885 for the 15 ps margin in section 13:
+
+.. code-block:: text
+
+   cts: clk split at net3854, slice latency 322.1 ps, chain of 7 stages at 19.4 ps for 137.1 ps, tree alone 366.6 ps
+   cts: WC setup wns 3.6 ps tns 0.0 ps, hold wns 20.1 ps tns 0.0 ps
+   cts: BC setup wns 120.6 ps tns 0.0 ps, hold wns 6.9 ps tns 0.0 ps
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   groute: WC setup wns -17.8 ps tns -32.5 ps, hold wns 7.6 ps tns 0.0 ps
+   groute: BC setup wns 59.0 ps tns 0.0 ps, hold wns 3.2 ps tns 0.0 ps
+   post_groute: worst archive slew 252.8 ps at input1392/A, 0 pins over 320 ps
+
+The setup figure at global route is again from the archive outputs before
+their reroute. The detailed route, on 7 threads beside the slice's, ended
+clean after its fifth pass in 52 minutes:
+
+.. code-block:: text
+
+   Number of violations: 9197, 1047, 458, 14, 0
+   route: 0 violations
+
+The block's mean clk arrival at SS lies 8.5 ps ahead of the slice pins plus
+the view's latency (494.6 ps against 181.5 + 322.1 ps).
