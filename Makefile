@@ -247,8 +247,11 @@ $(SLICE)/5_2_route.odb $(SLICE)/5_3_eco.odb &: $(SLICE)/5_1_groute.odb \
 
 .PRECIOUS: $(SLICE)/5_2_route.odb $(SLICE)/5_3_eco.odb
 
-$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(call stamp,slice-final,flow/scripts/finish.tcl flow/scripts/figures.tcl)
+# The final stage ends with a hold trim that only swaps threshold voltages,
+# so the extracted parasitics stay valid.
+$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(call stamp,slice-final,flow/scripts/finish.tcl flow/scripts/hold_trim.tcl flow/scripts/figures.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(SLICE)/6_final.log,$(SLICE_ENV) CORNERS="WC BC",$(SLICE_THREADS))
+	$(call run_corner_stage,flow/scripts/hold_trim.tcl,$(SLICE)/6_2_hold_trim.log,$(SLICE_ENV) CORNERS="WC BC",$(SLICE_THREADS))
 
 # The GDS merges the kit's cell layouts into the routed DEF. The SRAMs have no
 # layout, so their cells stay empty.
@@ -289,8 +292,9 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(SLICE_VIEWS)/mde_slice_WC.lib $(SLICE
                                       flow/vellum_mde/pre_eco.tcl flow/vellum_mde/clock_balance.tcl)
 	$(call run_corner_stage,flow/scripts/eco.tcl,$(TOP)/5_3_eco.log,$(TOP_ENV) CORNERS="WC BC" ROUTE_THREADS=$(TOP_THREADS),$(TOP_THREADS))
 
-$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(call stamp,top-final,flow/scripts/finish.tcl flow/scripts/figures.tcl)
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(call stamp,top-final,flow/scripts/finish.tcl flow/scripts/hold_trim.tcl flow/scripts/figures.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(TOP)/6_final.log,$(TOP_ENV) CORNERS="WC BC",$(TOP_THREADS))
+	$(call run_corner_stage,flow/scripts/hold_trim.tcl,$(TOP)/6_2_hold_trim.log,$(TOP_ENV) CORNERS="WC BC",$(TOP_THREADS))
 
 # The block GDS merges the slice layout and the kit's cell layouts into the
 # routed DEF. The SRAMs inside the slice have no layout.

@@ -811,3 +811,58 @@ routed. The slice's repair stage now runs in the detailed route's session
 ``ROUTE_ECO=1``), and no wire is removed there. The block's repair stage
 reads the final slice views, which exist only after the block has routed, so
 it keeps a session of its own.
+
+15.5 Rebuild with Trunk Buffers and the Repair in the Route's Session
+---------------------------------------------------------------------
+
+The slice was taken again from its placement of section 15.1 with the tree
+of section 15.3 (commit 3e48d2d), the global route with its 15 ps hold
+margin, and the detailed route with the repair stage in its session
+(commit 916464d, whose slew sizing is described below). The stages read:
+
+.. code-block:: text
+
+   cts: before repair, WC setup wns -86.2 ps tns -11716.1 ps, hold wns -82.0 ps tns -10196.3 ps
+   [INFO RSZ-0032] Inserted 1405 hold buffers.
+   cts: WC setup wns 11.1 ps tns 0.0 ps, hold wns 13.3 ps tns 0.0 ps
+   cts: BC setup wns 196.5 ps tns 0.0 ps, hold wns 5.7 ps tns 0.0 ps
+   groute: before repair, WC setup wns -185.6 ps tns -14497.6 ps, hold wns -48.8 ps tns -985.1 ps
+   groute: before repair, BC setup wns 181.1 ps tns 0.0 ps, hold wns -60.2 ps tns -3203.2 ps
+   [INFO RSZ-0032] Inserted 3076 hold buffers.
+   groute: WC setup wns 24.4 ps tns 0.0 ps, hold wns 24.1 ps tns 0.0 ps
+   groute: BC setup wns 186.7 ps tns 0.0 ps, hold wns 1.1 ps tns 0.0 ps
+   route: 0 violations
+   eco: routed, WC setup wns -21.6 ps tns -104.4 ps, hold wns 25.7 ps tns 0.0 ps
+   eco: routed, BC setup wns 166.5 ps tns 0.0 ps, hold wns 2.6 ps tns 0.0 ps
+
+The global route ended with no negative slack at either corner and a design
+area of 23,237 um2 (cells and SRAMs), against 23,753 um2 for the final slice
+of section 14. The detailed route was clean after 28 passes (40,680
+violations after the first, 11,940, 10,395, 1,232 and on to 0), in about 85
+minutes on 8 threads. Between the global route and extraction the slice
+lost 46 ps of setup at SS, against 36 ps in section 14.
+
+Timed on its own estimate after the stage, the global-routed slice had 167
+pins over the 320 ps slew limit at SS. The global route's last setup repair
+runs on the route's live estimate after the design repair, so nets that its
+reroute lengthened are not repaired for slew. The repair stage now gives the
+driver of each net over the limit the next larger size of its family, or the
+same size at a faster threshold voltage, up to four rounds; a trial on the
+global-routed slice took 167 pins to 14. On the routed slice it resized 92
+drivers and left 29 pins over the limit, on drivers with no larger size:
+
+.. code-block:: text
+
+   eco: slew round 1, 81 drivers, 79 resized
+   eco: 29 pins over the slew limit after 92 resizes: _066191_/A _066197_/A ...
+   [INFO RSZ-0051] Resized 52 instances: 13 up, 0 up match, 0 down, 39 VT
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   eco: 144 cells changed on 408 nets
+
+In the route's session the detailed router read every guide again (882,645)
+and assigned tracks to all of them. Its first pass read 6,276 violations,
+against 40,680 in the first route, which suggests that it started from the
+routed wires, and it was clean after six passes (6,276, 492, 326, 2, 2, 0) in
+32 minutes, against 85 minutes for a whole route. The stage, route and
+repair together, took 134 minutes.
+
