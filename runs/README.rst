@@ -81,6 +81,16 @@ block  placement    484 x 403   -19.0         -0.019      -       -         -   
 block  cts          484 x 403   +3.5          0.0         +6.6    -         -      -            block_route.rst
 block  groute       484 x 403   -45.9         -0.213      +5.6    0         -      -            block_route.rst
 block  route        484 x 403   -             -           -       -         114    -            block_route.rst
+slice  cts          221 x 197   +11.8         0.0         +7.1    -         -      22,924       slice_freeze.rst
+slice  groute       221 x 197   +22.0         0.0         -76.1   0         -      -            slice_freeze.rst
+slice  cts          221 x 197   +11.1         0.0         +5.7    -         -      22,918       slice_freeze.rst
+slice  groute       221 x 197   +24.4         0.0         +1.1    0         -      23,237       slice_freeze.rst
+slice  route        221 x 197   -21.6         -0.104      +2.6    -         0      23,237       slice_freeze.rst
+slice  eco          221 x 197   +0.8          0.0         -1.1    -         0      23,240       slice_freeze.rst
+block  placement    484 x 403   -26.8         -0.028      -       -         -      -            block_route.rst
+block  cts          484 x 403   +3.6          0.0         +6.9    -         -      -            block_route.rst
+block  groute       484 x 403   -17.8         -0.033      +3.2    0         -      -            block_route.rst
+block  route        484 x 403   +24.5         0.0         -9.8    -         0      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and
@@ -115,7 +125,14 @@ trial slice with the raised placement wire estimate and the repair on the
 read-back estimate, before its setup repair on the live estimate. The last
 four block rows are the block of block_route.rst section 13 on that slice's
 tree-stage views, with the edge fixes of d203ffb; its detailed route was
-stopped at 114 violations after pass 8.
+stopped at 114 violations after pass 8. The next six slice rows are the
+slice rebuilt from placement with scan chains by clock branch
+(slice_freeze.rst section 15): its tree and global route without the trunk
+buffer limit (the route was stopped), then its tree, global route,
+extracted route and repair stage with the limit; the repair stage's figures
+are those of its final database before the hold trim. The last four block
+rows are the block rebuilt on that slice's tree-stage views
+(block_route.rst section 14); its route row is extracted on those views.
 
 2 Generated Files
 =================

@@ -866,3 +866,37 @@ routed wires, and it was clean after six passes (6,276, 492, 326, 2, 2, 0) in
 32 minutes, against 85 minutes for a whole route. The stage, route and
 repair together, took 134 minutes.
 
+
+15.6 Final Slice, Own Checks and Sign-Off
+-----------------------------------------
+
+The final stage (fill, netlists, extraction) read the repaired slice at
++0.8 ps of setup at SS and -1.1 ps of hold at FF on one slice input
+(``bnd_ch_in_data[2]`` into ``u_border/channel_in_data[2]``). The final
+stage now ends with a hold trim (``flow/scripts/hold_trim.tcl``, commit
+a5d3d4f): from each endpoint short of hold it walks back along the input
+with the least hold slack, and the first cell that has the same cell at a
+slower threshold voltage, with the same outline and pin shapes, and at least
+30 ps of setup slack takes it. The routed wires stay, and so do the
+extracted parasitics:
+
+.. code-block:: text
+
+   hold_trim: before, BC setup wns 149.5 ps tns 0.0 ps, hold wns -1.1 ps tns -1.1 ps
+   hold_trim:   input24 BUFx2_ASAP7_75t_R
+   hold_trim: after, WC setup wns 0.8 ps tns 0.0 ps, hold wns 22.1 ps tns 0.0 ps
+   hold_trim: after, BC setup wns 149.5 ps tns 0.0 ps, hold wns 1.8 ps tns 0.0 ps
+
+The project's own checks on the final slice, run by hand with the commands
+of ``make check-targets`` (the block part of that target needs the final
+block, which did not exist yet):
+
+.. code-block:: text
+
+   slice utilization: 53.69% (cells 12004 um2, SRAMs 11236 um2, core 43282 um2), target 54%
+   SLVT mde_slice: 1057 of 83758 cells, 1.26%, limit 28%
+   clk WC: 515 port registers from -24.4 to +56.7 ps of the mean, 2 beyond 44.4 ps (judged by sign-off)
+   ir drop mde_slice VDD: 0.56% (3.9 mV ...)
+   ir drop mde_slice VSS: 0.61% (4.3 mV ...)
+   check_targets: mde_slice passed
+   check_ir: mde_slice passed

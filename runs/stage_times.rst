@@ -55,3 +55,38 @@ stage's second full route is the largest part that can go: an ECO that
 routes only the changed nets would bring it to about 15 minutes at each
 level (Slice Back End of the Frozen RTL, section 14), and the chain to about
 310 minutes. Neither has been run end to end.
+
+3 Stages of the Rebuild with the Repair in the Route's Session
+==============================================================
+
+The slice of Slice Back End of the Frozen RTL, section 15.5, and the block
+of Block Route and First Sign-Off Run, section 14, ran side by side under
+one make with two jobs, the slice on 8 threads and the block on 7. The
+table below gives the times from ``build/stage_times.txt``.
+
+=========================  =======  ========  ===============================================
+Stage                      Threads  Minutes   Note
+=========================  =======  ========  ===============================================
+slice placement            8        13.4      scan chains by clock branch
+slice tree                 8        8.2       trunk buffers every 100 um
+slice global route         8        20.0      repair on the read-back estimate
+slice route and repair     8        134.4     route 85, repair stage with its route 49
+slice tree-stage views     8        2.2       abstract and two timing views
+block floorplan            7        0.2
+block grid                 7        2.3
+block scan                 7        0.2
+block placement            7        1.2
+block tree                 7        3.4
+block global route         7        6.4       5 ps hold margin, 4 hold buffers
+block detailed route       7        52.5      clean after five passes
+=========================  =======  ========  ===============================================
+
+The repair stage's detailed route in the route's session took 32 minutes,
+against 85 for the slice's whole route. Added up with the final stage and
+views of the slice (about 18 minutes), the block's repair stage in a session
+of its own, which still routes the whole block again (about 60), its final
+stage and GDS (about 14) and its sign-off (about 88 in earlier runs), the
+chain of ``make signoff`` comes to about 360 minutes, against the 330
+allowed. The block's repair stage is now the longest step that a session of
+its own makes whole; the final views change only the slice's timing, not its
+abstract.

@@ -17,35 +17,35 @@ archive bus.
 ![Routed slice: the SRAM row at the top, the logic band below (Slice Back End of the Frozen RTL)](runs/slice_route.png)
 
 The design is **not signed off**. The RTL, bench and model are complete,
-pass, and are frozen at 16a69f7. `make signoff` now runs the slice and the
+pass, and are frozen at 16a69f7. `make signoff` runs the slice and the
 block side by side, the block on the slice's tree-stage views until its
-repair stage, but it has not yet run from end to end, and its stages
-together still take longer than a session here.
+repair stage, but it has not yet run from end to end. Its stages, measured
+one by one, add up to about 360 minutes against the 330 that a session
+allows (Stage Wall Times, section 3).
 
-The slice (220.848 x 196.56 um) was rebuilt from its tree stage with
-global-route repair margins measured against extraction and routed clean in
-92 minutes (Slice Back End of the Frozen RTL, sections 12 and 13). Its
-repair stage found only 81 cells to resize and 91 hold buffers to add, but
-the detailed route that follows it did not keep the routed wires and was
-stopped at 1.9 million violations in its first pass; the stage again removes
-every wire before routing (section 14). The final stage was run on the
-routed slice without that repair, and its sign-off is open: setup -47.5 ps
-at SS on 13 endpoints, hold down to -21.7 ps at FF on 37, 46 slew misses at
-SS (591 before the slew margin), and utilization 54.88% against 53.0 to
-54.5%. The global route's own estimate ran 350 ps ahead of the tree stage's,
-because the raw-data clock gate's input net is routed far longer than the
-tree stage assumed (section 13); that cause is open.
+The slice (220.848 x 196.56 um) was rebuilt from its placement with scan
+chains that take each clock branch as one run, which cut the tree stage's
+hold buffers from 5,239 to 1,405, and with clock-tree trunk buffers at
+least every 100 um, which halved the late arrival of the raw-data clock
+gate at global route (Slice Back End of the Frozen RTL, section 15, commits
+2a67eb8 to a5d3d4f). Its global route ended with no negative slack
+(+24.4 ps setup at SS, +1.1 ps hold at FF), its detailed route was clean
+after 28 passes, and the repair stage now runs in the route's session, where
+it resized 92 drivers for slew and 52 cells for setup, added 9 hold buffers
+and routed the slice clean again in 32 minutes instead of a whole second
+route. The final slice reads +0.8 ps of setup at SS and, after a hold trim
+by threshold voltage, +1.8 ps of hold at FF; 29 pins remain over the slew
+limit at SS. Its sign-off with `--record` is the run of section 15.6.
 
-The block (483.744 x 403.12 um) was placed, clocked and globally routed on
-the slice's tree-stage views with archive channel buffers placed where both
-wires of each bit stay under 225 um; its worst archive slew at global route
-is 252.8 ps, under the 320 ps limit (Block Route and First Sign-Off Run,
-section 13). Its first detailed route stopped converging at 61 spacing
-violations against grid stacks and straps at the die edges, which the grid
-and pin placement now avoid; its second stopped at 114 violations in the
-archive stage fences after the global route's 1,885 hold buffers. The
-block's sign-off figures are still those of the earlier final block
-(section 11).
+The block (483.744 x 403.12 um) was rebuilt on that slice's tree-stage
+views. With a 5 ps global-route hold margin its repair added 4 hold buffers
+(1,885 with the slice's 15 ps), and its detailed route was clean after five
+passes in 52 minutes (Block Route and First Sign-Off Run, section 14).
+Extracted on the tree-stage views it reads +24.5 ps of setup at SS and
+-9.8 ps of hold at SS on archive stage-1 inputs, and six archive input pins
+lie over the slew limit (up to 389 ps). Its repair stage on the final slice
+views, finish and sign-off had not run when this was written, so its
+sign-off figures are still those of the earlier final block (section 11).
 
 ## RTL freeze
 
@@ -70,13 +70,13 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Block cells | 16,000 planned | 18,879 at synthesis, 20,705 placed | Block Placement on Slices, commit 94f8379 |
 | Slice setup at placement (SS) | worst slack at least -44 ps | -0.9 ps (routability-driven placement) | flow of cb28dba (Slice Back End of the Frozen RTL, section 10) |
 | Block setup at placement (SS) | worst slack at least -44 ps | +9.9 ps (frozen outline); -30.6 ps setup, +5.7 ps hold after the tree | block stages of ed7d97f on the slice's tree-stage views |
-| Slice after clock tree | setup and hold met | +10.6 ps setup (SS), +4.7 ps hold (FF); the ring reset register's clock pin 139.9 um from its leaf gets 2 repeaters | slice rebuilt from synthesis with the flow of d871288 (Slice Back End of the Frozen RTL, section 11) |
-| Slice global route | no overflow | 0 overflow; after the repair with margins -11.6 ps setup (SS), hold -7.2 ps (SS) and -28.6 ps (FF); 88 minutes, most in a stalled hold repair | slice of the flow of 8430753 from its tree (Slice Back End of the Frozen RTL, section 13) |
-| Slice detailed route | no violation | 0 after 13 passes, 92 minutes on 8 threads; extracted -47.5 ps setup (SS, 13 endpoints), -21.7 ps hold (FF) | same slice (section 14) |
-| Slice utilization | 54% final | 54.88% on the final slice of the current flow (cells 12,517 um2), outside 53.0 to 54.5% (miss); 53.82% on the final slice of cb28dba | `scripts/check_targets.tcl` (Slice Back End of the Frozen RTL, sections 10 and 14) |
+| Slice after clock tree | setup and hold met | +11.1 ps setup (SS), +5.7 ps hold (FF); 1,405 hold buffers with the scan chains by clock branch (5,239 before) | slice rebuilt from placement, flow of 3e48d2d (Slice Back End of the Frozen RTL, section 15.5) |
+| Slice global route | no overflow | 0 overflow; after its repair +24.4 ps setup (SS), +1.1 ps hold (FF); 20 minutes on 8 threads | same slice (section 15.5) |
+| Slice detailed route | no violation | 0 after 28 passes, about 85 minutes on 8 threads; extracted -21.6 ps setup (SS), +2.6 ps hold (FF); the repair stage in the route's session routed clean again in 32 minutes; final +0.8 ps setup (SS), +1.8 ps hold (FF) after the hold trim | same slice (section 15.5), flow of a5d3d4f |
+| Slice utilization | 54% final | 53.69% on the rebuilt final slice (cells 12,004 um2, SRAMs 11,236 um2, core 43,282 um2), within 53.0 to 54.5%; 54.88% on the slice of section 14 | `scripts/check_targets.tcl` on the final slice of a5d3d4f (Slice Back End of the Frozen RTL, section 15.6) |
 | Channel, outline | at most 12 um, 1.2:1 | 10 um; 483.744 x 403.12 um (1.2:1) fixed at RTL freeze, measured on the final block | `make check-targets` on the final block of Block Route and First Sign-Off Run, section 11 (flow of 073ecdb) |
-| SLVT share | at most 28% | 1.37% of the final slice of the current flow (1,236 of 90,190 cells); 0.23% of the earlier final block | `scripts/check_targets.tcl` (Slice Back End of the Frozen RTL, section 14; Block Route and First Sign-Off Run, section 11) |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice of the current flow 0.58% VDD and 0.61% VSS at the feed points of the current block grid; earlier block 0.53% VDD and 0.50% VSS with all 80 bumps landed, sums 1.45% and 1.69% | `scripts/check_ir.tcl` (Slice Back End of the Frozen RTL, section 14; Block Route and First Sign-Off Run, section 11) |
+| SLVT share | at most 28% | 1.26% of the rebuilt final slice (1,057 of 83,758 cells); 0.23% of the earlier final block | `scripts/check_targets.tcl` (Slice Back End of the Frozen RTL, section 15.6; Block Route and First Sign-Off Run, section 11) |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | rebuilt slice 0.56% VDD and 0.61% VSS at the feed points of the current block grid; earlier block 0.53% VDD and 0.50% VSS with all 80 bumps landed, sums 1.45% and 1.69% | `scripts/check_ir.tcl` (Slice Back End of the Frozen RTL, section 15.6; Block Route and First Sign-Off Run, section 11) |
 | Archive input slew | 0.32 ns, every archive wire within the 235 um of the stage-4 outputs | worst 252.8 ps at SS at global route, no pin over 320 ps; windowed channel buffers, longest wire from a pin 187.1 um and from a buffer 228.8 um | block of the current flow at global route (Block Route and First Sign-Off Run, section 13) |
 | Scan chains | every chain shifts | 4 slice chains (final slice of cb28dba) and 20 block chains (final block of 2517f0e) return their patterns | `make scan-sim` on the final databases |
 | Port-register skew, block | 44.4 ps at the block's registers at slice ports | 34.4 to 64.0 ps ahead of the insertion at SS, 21.1 to 46.1 ps at FF (miss), measured against the slice's own mean, which counts its clock port's driving cell; the check now takes the view's mean and has not been run again | `make check-targets` on the final block of Block Route and First Sign-Off Run, section 11 |
