@@ -900,3 +900,36 @@ block, which did not exist yet):
    ir drop mde_slice VSS: 0.61% (4.3 mV ...)
    check_targets: mde_slice passed
    check_ir: mde_slice passed
+
+The sign-off of this slice (``make build/signoff/mde_slice.verdict``, that is
+``signoff run signoff/mde_slice.toml -j 4 --record``, 67 minutes beside the
+block's repair stage) passed 26 checks, slack among them at every corner
+and mode, and wrote the slice's figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1688 s
+         fail slew/func/SS: 21 pins over; worst u_mem/_4816_/B 0.4741 ns (at most 0.32), u_mem/_5023_/B 0.4615 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 1691 s
+   FAIL  clocks       14 of 16 items passed, 2674 s
+         fail port_skew/func/SS/clk: 0.056699 ns (at most 0.04444), u_build.g_cofactor[5].u_hold.copy[0][12]$_DFFE_PP_/CLK at 0.4389, mean 0.3822; 2 of 515 port registers over
+   PASS  drc          3 of 3 items passed, 3932 s
+   PASS  mutants      2 of 2 items passed, 4007 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mde_slice (not signed off): 26 passed; failed: clocks; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ===================  ===================
+Figure                 Section 10 slice     This slice
+=====================  ===================  ===================
+Setup slack            +5.6 ps              +0.8 ps
+Hold slack             +3.8 ps              +2.1 ps
+Cell area              11,988 um2           11,933 um2
+Wire length            899,366 um           912,676 um
+Slew misses at SS      591                  21
+Port skew              passed               2 of 515 over
+=====================  ===================  ===================
+
+The two port registers over the 44.4 ps skew limit had not been seen at the
+tree stage; the own check reads them too (section above) and leaves them to
+sign-off. The DRC check ran on 92 of the 460 windows that it draws. The
+slice's rows for clocks and electrical stand in the pending list.
