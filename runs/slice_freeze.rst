@@ -926,7 +926,7 @@ Hold slack             +3.8 ps              +2.1 ps
 Cell area              11,988 um2           11,933 um2
 Wire length            899,366 um           912,676 um
 Slew misses at SS      591                  21
-Port skew              passed               2 of 515 over
+Clocks check           clock slew, 1 pin    port skew, 2 pins
 =====================  ===================  ===================
 
 The two port registers over the 44.4 ps skew limit had not been seen at the

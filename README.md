@@ -35,7 +35,9 @@ it resized 92 drivers for slew and 52 cells for setup, added 9 hold buffers
 and routed the slice clean again in 32 minutes instead of a whole second
 route. The final slice reads +0.8 ps of setup at SS and, after a hold trim
 by threshold voltage, +1.8 ps of hold at FF; 29 pins remain over the slew
-limit at SS. Its sign-off with `--record` is the run of section 15.6.
+limit at SS. Its sign-off (`--record`, section 15.6) passes 26 checks,
+slack among them, fails only on the port skew of 2 of 515 port registers
+(56.7 ps at SS against 44.4 ps) and is open on those slew pins.
 
 The block (483.744 x 403.12 um) was rebuilt on that slice's tree-stage
 views. With a 5 ps global-route hold margin its repair added 4 hold buffers
@@ -83,7 +85,7 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Reset | no control output unknown | passes for each reset and both | `make reset-sim` |
 | Block after routing (SS / FF) | setup and hold met | setup -74.4 / -12.6 ps, hold -56.4 / -17.6 ps; 0 routing violations | Block Route and First Sign-Off Run, stages of 72f0303 |
 | Block route, frozen outline (SS / FF) | setup and hold met | placed at density 0.3, tree and global route on the final slice views; detailed route with 0 violations after 36 passes; extracted: setup +38.1 / +152.7 ps, hold -28.6 / -20.2 ps (186 endpoints, archive stage-1 inputs, whose nets are don't-touch) | Block Route and First Sign-Off Run, section 8, flow of 218798d |
-| Slice sign-off | SIGNOFF PASS | slice of the current flow, finished without its repair stage: SIGNOFF FAIL with 25 checks passing (ir, drc on 92 of 460 windows, lvs, routing, gatesim, mutants, clocks now among them); slack (setup -47.5 ps SS, hold -21.7 ps FF) and electrical (46 slew misses at SS) open, and the record check fails against the figures of the final slice of cb28dba, which runs/signoff.csv keeps | `signoff run signoff/mde_slice.toml` without `--record` (Slice Back End of the Frozen RTL, section 14); the clocks row was then removed from the pending list and the slack and record rows added |
+| Slice sign-off | SIGNOFF PASS | rebuilt slice: SIGNOFF FAIL with 26 checks passing, slack at every corner and mode, drc (92 of 460 windows), lvs, ir, routing, gatesim and mutants among them; clocks fail on port skew (2 of 515 port registers, 56.7 ps at SS against 44.4 ps); electrical open (21 slew pins at SS, worst 0.474 ns); runs/signoff.csv renewed | `signoff run signoff/mde_slice.toml --record` on the final slice of a5d3d4f (Slice Back End of the Frozen RTL, section 15.6) |
 | Block final (SS / FF) | setup and hold met | setup -16.0 / +104.6 ps, hold +6.4 / +3.1 ps; 0 routing violations after the repair stage's route | Block Route and First Sign-Off Run, section 11, flow of 073ecdb on the slice views of cb28dba |
 | Block sign-off | SIGNOFF PASS | run stopped before DRC ended: slack open (-16.2 ps setup at SS, 1 endpoint), electrical open (16 slew misses at SS), clocks fail (110.5 ps clock slew at TT on one pin); grid, macros and ir pass; drc, levels and the record not seen | `signoff run signoff/vellum_mde.toml` on the final block of Block Route and First Sign-Off Run, section 11 |
 | Slice detailed route, GDS, DRC, LVS | see the specification | 0 violations after pass 8 (42.9 minutes) and after the repair stage's second route; final setup +5.6 ps (SS), hold +3.8 ps (FF); DRC passes on 92 of 460 windows, LVS (metal traced to the pins, no deck in the kit) passes | flow of cb28dba (Slice Back End of the Frozen RTL, section 10), `signoff run` |
