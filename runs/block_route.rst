@@ -680,3 +680,72 @@ clean after its fifth pass in 52 minutes:
 
 The block's mean clk arrival at SS lies 8.5 ps ahead of the slice pins plus
 the view's latency (494.6 ps against 181.5 + 322.1 ps).
+
+15 Repair Stage on the Final Slice Views, Finish and Sign-Off without DRC
+=========================================================================
+
+The block of section 14 took the final views of the slice of Slice Back End
+of the Frozen RTL, section 15.6, at its repair stage (a session of its own,
+flow of a5d3d4f), whose chain adjustment ran for the first time. Extracted
+before the repair, on the final views:
+
+.. code-block:: text
+
+   eco: routed, WC setup wns -43.6 ps tns -118.3 ps, hold wns -9.8 ps tns -90.3 ps
+   eco: routed, BC setup wns 169.9 ps tns 0.0 ps, hold wns 0.4 ps tns 0.0 ps
+   pre_eco: clk top mean -41.1 ps from the slice view's, 7 stages of 18.3 ps, change +2
+   pre_eco: ring_clk top mean -13.7 ps from the slice view's, 3 stages of 28.5 ps, change +0
+   eco: 6 pins over the slew limit after 6 resizes: input1376/A input1386/A input1391/A input1424/A input1490/A input1617/A
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   eco: 190 inputs delayed by 323 buffers
+   eco: 556 cells changed on 878 nets
+
+The final view's mean clk latency at SS (344.0 ps) lies 21.9 ps above the
+tree-stage view's, so the chain gained two stages. The stage removed every
+signal wire and routed the block again, clean after five passes (11,333,
+1,078, 466, 23, 0) in 53 minutes; the whole stage took 55. The final stage
+read +14.2 ps of setup and +8.5 ps of hold at SS and +2.2 ps of hold at FF,
+and the hold trim found nothing to do.
+
+Sign-off was run without drc, lvs, the bench, gatesim, mutants and the
+other function checks, to fit the session
+(``signoff run signoff/vellum_mde.toml -j 8 --only slack,clocks,electrical,
+corners,parasitics,grid,ir,macros,routing,placement,power,levels,sdc,
+constrained,exceptions,crossings,structure,size``, 12 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 275 s
+         fail slew/func/SS: 6 pins over; worst input1617/A 0.4097 ns (at most 0.32), input1424/A 0.3775 ns (at most 0.32)
+   FAIL  slack        30 of 31 items passed, 276 s
+         fail pending/*: nothing fails under the pending row vellum_mde:slack: remove the row
+   FAIL  clocks       16 of 17 items passed, 637 s
+         fail pending/*: nothing fails under the pending row vellum_mde:clocks: remove the row
+   PASS  ir           2 of 2 items passed, 638 s
+   PASS  routing      6 of 6 items passed, 738 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL vellum_mde (not signed off): 14 passed; failed: slack, clocks; open: electrical, levels; not run: lock, design, bench, ...
+
+Slack and clocks failed only on their stale pending rows, which were then
+removed: setup, hold, port budgets, skew and clock slew pass at every corner
+and mode. The six slew misses are archive channel buffer inputs, each driven
+from its west pin over up to 190 um of wire by the constraints' BUFx2
+driving cell; the global route read 252.8 ps for the worst of them.
+
+The project's own checks on the final block, run by hand with the commands
+of ``make check-targets``:
+
+.. code-block:: text
+
+   channel between u_slice_se and u_slice_ne: 10.000 um, limit 12 um
+   block outline: 483.744 x 403.120 um, 1.20000:1, target 1.2:1
+   SLVT whole design (4 slices): 4316 of 358624 cells, 1.20%, limit 28%
+   clk WC u_slice_sw: insertion 490.3 ps (pin 146.3 + the view's mean 344.0), 247 block registers from -27.1 to +30.1 ps, limit 44.4 ps
+   FAIL: clk WC: 80 archive stage registers more than 30.0 ps from the mean (u_arc_lo_stage3/data_out[0]$_DFF_P_)
+   ir drop sum VDD: slice 0.56% (share 1.0%) + block 0.49% (share 2.0%) = 1.05% (limit 3.0%)
+   ir drop sum VSS: slice 0.61% (share 1.0%) + block 0.52% (share 2.0%) = 1.13% (limit 3.0%)
+
+The port registers at the slice ports now lie within -31.9 to +30.1 ps of the
+insertion at both corners. The archive stages lie within -10.8 to +32.4 ps of
+the mean at SS, and 80 of the 2,055 are beyond the 30 ps rule; at FF they lie
+within -9.3 to +16.9 ps.

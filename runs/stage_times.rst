@@ -79,6 +79,12 @@ block placement            7        1.2
 block tree                 7        3.4
 block global route         7        6.4       5 ps hold margin, 4 hold buffers
 block detailed route       7        52.5      clean after five passes
+slice final and trim       8        10.7      fill, netlists, extraction, hold trim
+slice sign-off             4        67        ``--record``, beside the block's repair
+block repair stage         7        55.4      whole block routed again, 53 minutes
+block final and trim       7        3.9
+block GDS                  1        0.8
+block sign-off, no drc     8        12        function, drc and lvs left out
 =========================  =======  ========  ===============================================
 
 The repair stage's detailed route in the route's session took 32 minutes,
