@@ -108,3 +108,28 @@ about 100 ps later at the slices, counted from the block's registers rather
 than from the mean over all five trees. They still come from the 125 ps
 between the two trees (section 3). The block rebuilt with the mean slice
 latency has not yet been through this run.
+
+6 Rebuilt Slice and Block
+=========================
+
+``make flat-timing`` was run on the final slice of Slice Back End of the
+Frozen RTL, section 15.6, and the final block of Block Route and First
+Sign-Off Run, section 15 (flow of a5d3d4f), in 7 minutes. Three of the four
+sessions pass, and the slow functional session misses six scan ports:
+
+.. code-block:: text
+
+   flat_timing: BC func passed
+   flat_timing: BC shift passed
+   flat_timing: WC shift passed
+   FAIL: u_slice_ne/scan_in[1] uses 485.1 ps outside the slice, budget 450.0 ps
+   FAIL: u_slice_sw/scan_in[1] uses 486.2 ps outside the slice, budget 450.0 ps
+   FAIL: u_slice_nw/scan_out[1] uses 452.2 ps outside the slice, budget 450.0 ps
+   flat_timing: WC func FAILED (6)
+
+The res_data, seq_*_done and pix_data misses of section 5 are gone, since
+the block's tree now counts from the slice view's mean latency. The six
+misses are the block's wires to and from the slices' scan ports at SS in the
+functional mode, 2.2 to 36.2 ps over the budget; the shift mode, whose clock
+is the 100 MHz scan clock, passes. Each session reports one driver without
+parasitics (``Found 1 unannotated drivers``), which was not traced.

@@ -83,16 +83,16 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | SLVT share | at most 28% | 1.26% of the rebuilt final slice (1,057 of 83,758 cells); 0.23% of the earlier final block | `scripts/check_targets.tcl` (Slice Back End of the Frozen RTL, section 15.6; Block Route and First Sign-Off Run, section 11) |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | rebuilt slice 0.56% VDD and 0.61% VSS, rebuilt block 0.49% and 0.52%; sums 1.05% and 1.13% | `scripts/check_ir.tcl` on the final databases (Slice Back End of the Frozen RTL, section 15.6; Block Route and First Sign-Off Run, section 15) |
 | Archive input slew | 0.32 ns, every archive wire within the 235 um of the stage-4 outputs | 6 pins over at SS on the final block, worst 0.410 ns (252.8 ps at global route); windowed channel buffers, longest wire from a pin 187.1 um and from a buffer 228.8 um | Block Route and First Sign-Off Run, sections 13 and 15 |
-| Scan chains | every chain shifts | 4 slice chains (final slice of cb28dba) and 20 block chains (final block of 2517f0e) return their patterns | `make scan-sim` on the final databases |
+| Scan chains | every chain shifts | 4 slice chains and 20 block chains return their patterns on the final netlists | `make scan-sim` on the final databases of a5d3d4f |
 | Port-register skew, block | 44.4 ps at the block's registers at slice ports | -31.9 to +30.1 ps of the slice pins plus the final view's mean, at SS and FF | `scripts/check_targets.tcl` on the final block of Block Route and First Sign-Off Run, section 15 |
-| Reset | no control output unknown | passes for each reset and both | `make reset-sim` |
+| Reset | no control output unknown | passes for each reset and both | `make reset-sim`, commit 5c36741 |
 | Block after routing (SS / FF) | setup and hold met | setup -74.4 / -12.6 ps, hold -56.4 / -17.6 ps; 0 routing violations | Block Route and First Sign-Off Run, stages of 72f0303 |
 | Block route, frozen outline (SS / FF) | setup and hold met | placed at density 0.3, tree and global route on the final slice views; detailed route with 0 violations after 36 passes; extracted: setup +38.1 / +152.7 ps, hold -28.6 / -20.2 ps (186 endpoints, archive stage-1 inputs, whose nets are don't-touch) | Block Route and First Sign-Off Run, section 8, flow of 218798d |
 | Slice sign-off | SIGNOFF PASS | rebuilt slice: SIGNOFF FAIL with 26 checks passing, slack at every corner and mode, drc (92 of 460 windows), lvs, ir, routing, gatesim and mutants among them; clocks fail on port skew (2 of 515 port registers, 56.7 ps at SS against 44.4 ps); electrical open (21 slew pins at SS, worst 0.474 ns); runs/signoff.csv renewed | `signoff run signoff/mde_slice.toml --record` on the final slice of a5d3d4f (Slice Back End of the Frozen RTL, section 15.6) |
 | Block final (SS / FF) | setup and hold met | setup +14.2 / +177.1 ps, hold +8.5 / +2.2 ps; 0 routing violations after the repair stage's route | Block Route and First Sign-Off Run, section 15, flow of a5d3d4f on the final views of the rebuilt slice |
 | Block sign-off | SIGNOFF PASS | run without drc, lvs and the function checks: slack, clocks, ir, grid, routing, macros and corners pass; electrical open (6 archive input pins over 0.32 ns at SS, worst 0.410 ns); levels open on the slice; drc of the current grid not run | `signoff run signoff/vellum_mde.toml --only ...` on the final block of Block Route and First Sign-Off Run, section 15 |
 | Slice detailed route, GDS, DRC, LVS | see the specification | 0 violations after pass 8 (42.9 minutes) and after the repair stage's second route; final setup +5.6 ps (SS), hold +3.8 ps (FF); DRC passes on 92 of 460 windows, LVS (metal traced to the pins, no deck in the kit) passes | flow of cb28dba (Slice Back End of the Frozen RTL, section 10), `signoff run` |
-| Flat timing | no slice port path worse than its budget | fails in all four sessions: 146 slice ports over budget at SS (res_data hold worst -127.1 ps, pix_data setup 469.9 ps of 450), worst hold -119.8 ps at archive stage 1 against the flat mean-arrival reference | `make flat-timing`, First Flat Timing Run, final block of 2517f0e and final slice of 218798d |
+| Flat timing | no slice port path worse than its budget | SS shift, FF func and FF shift pass; SS func misses 6 slice scan ports (452.2 to 486.2 ps used of 450) | `make flat-timing` on the final databases of a5d3d4f (First Flat Timing Run, section 6) |
 
 ## Layout of the repository
 
