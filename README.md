@@ -14,7 +14,7 @@ red-black sweeps that couple each pixel to its neighbors. The block
 former, a control-ring station and a four-stage pass-through of a 512-bit
 archive bus.
 
-![Routed slice: the SRAM row at the top, the logic band below (Slice Back End of the Frozen RTL)](runs/slice_route.png)
+![Final block: four mirrored slices around the spine and the archive channel (Block Route and First Sign-Off Run, section 15)](runs/block_final.png)
 
 The design is **not signed off**. The RTL, bench and model are complete,
 pass, and are frozen at 16a69f7. `make signoff` runs the slice and the
