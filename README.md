@@ -139,7 +139,9 @@ LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC in `build/views`), and
 runs the project's own checks; it fails unless both verdicts are SIGNOFF
 PASS. Each stage's wall time goes to `build/stage_times.txt` (Stage Wall
 Times). It takes longer than a session here and has not yet been run from
-end to end. `make power-sources` writes the supply feed points of both
+end to end. `make views` has run on the final databases of 7a9f80d and
+wrote every view with its checksum to `build/views/MANIFEST` in about 9
+minutes. `make power-sources` writes the supply feed points of both
 levels from the block grid.
 
 Open items stand in `signoff/pending` with their figures.
