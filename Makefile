@@ -54,7 +54,7 @@ TOP_BASE_ENV := $(STAGE_ENV) LEVEL=vellum_mde LEVEL_DIR=$(TOP) SDC_FILE=constrai
                 ASYNC_INPUTS="rst_n ring_rst_n"
 
 # The block is floorplanned, placed, clocked and routed on the slice's
-# tree-stage views while the slice routes. Its repair stage, finish and
+# global-route views while the slice routes. Its repair stage, finish and
 # checks read the final views.
 TOP_EARLY_ENV := $(TOP_BASE_ENV) MACRO_LEFS="$(SLICE_EARLY)/mde_slice.lef" \
                  MACRO_LIBS="$(SLICE_EARLY)/mde_slice_CORNER.lib"
@@ -94,7 +94,7 @@ all: slice-groute top-groute
 help:
 	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-groute"
 	@echo "slice-congestion slice-route slice-eco slice-final slice-gds slice-views slice-signoff"
-	@echo "top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds"
+	@echo "top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-gds"
 	@echo "views check-floorplan early ci-flow check-targets flat-timing scan-sim reset-sim power-sources"
 	@echo "model-check cases schedule bench function ci signoff clean-flow"
 
@@ -138,8 +138,10 @@ $(SLICE)/5_1_groute.odb: $(SLICE)/4_1_cts.odb $(call stamp,slice-groute,flow/scr
 
 # Slice views: an abstract and one timing view a corner, each corner in a
 # session of its own. The routed slice gives the hand-off views. The slice
-# with its tree gives early ones, on which the block starts while the slice
-# routes. The abstract is the same LEF at both stages.
+# after its global route gives early ones, on which the block starts while
+# the slice routes. Their mean register latency is within 10 ps of the final
+# view's, where the tree stage's was 22 ps short (Slice Back End of the
+# Frozen RTL, section 16). The abstract is the same LEF at both stages.
 define slice_views
 $(1)/mde_slice.lef: $(SLICE)/$(2).odb $(call stamp,slice-abstract,flow/scripts/abstract.tcl)
 	$$(call run_stage,flow/scripts/abstract.tcl,$(1)/lef.log,$$(SLICE_ENV) VIEWS=$(1) VIEW_SOURCE=$(2),$$(SLICE_THREADS))
@@ -148,7 +150,7 @@ $(1)/mde_slice_%.lib: $(SLICE)/$(2).odb $(call stamp,slice-timing-model,flow/scr
 	$$(call run_stage,flow/scripts/timing_model.tcl,$(1)/$$*.log,$$(SLICE_ENV) CORNERS=$$* VIEWS=$(1) BLOCK_VIEW=1 VIEW_SOURCE=$(2),$$(SLICE_THREADS))
 endef
 
-$(eval $(call slice_views,$(SLICE_EARLY),4_1_cts))
+$(eval $(call slice_views,$(SLICE_EARLY),5_1_groute))
 $(eval $(call slice_views,$(SLICE_VIEWS),6_final))
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-groute slice-views slice-early-views
@@ -247,11 +249,13 @@ $(SLICE)/5_2_route.odb $(SLICE)/5_3_eco.odb &: $(SLICE)/5_1_groute.odb \
 
 .PRECIOUS: $(SLICE)/5_2_route.odb $(SLICE)/5_3_eco.odb
 
-# The final stage ends with a hold trim that only swaps threshold voltages,
-# so the extracted parasitics stay valid.
-$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(call stamp,slice-final,flow/scripts/finish.tcl flow/scripts/hold_trim.tcl flow/scripts/figures.tcl)
+# The final stage ends with trims that only swap threshold voltages, so the
+# extracted parasitics stay valid. Port registers are trimmed to 40 ps of the
+# mean arrival, against sign-off's 44.4 ps (5% of the period), since the
+# typical corner is not loaded there.
+$(SLICE)/6_final.odb: $(SLICE)/5_3_eco.odb $(call stamp,slice-final,flow/scripts/finish.tcl flow/scripts/vt_trim.tcl flow/scripts/figures.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(SLICE)/6_final.log,$(SLICE_ENV) CORNERS="WC BC",$(SLICE_THREADS))
-	$(call run_corner_stage,flow/scripts/hold_trim.tcl,$(SLICE)/6_2_hold_trim.log,$(SLICE_ENV) CORNERS="WC BC",$(SLICE_THREADS))
+	$(call run_corner_stage,flow/scripts/vt_trim.tcl,$(SLICE)/6_2_vt_trim.log,$(SLICE_ENV) CORNERS="WC BC" CLOCK_TRIM_BAR=40,$(SLICE_THREADS))
 
 # The GDS merges the kit's cell layouts into the routed DEF. The SRAMs have no
 # layout, so their cells stay empty.
@@ -284,17 +288,25 @@ $(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb $(SLICE_EARLY)/mde_slice_BC.lib \
                     $(call stamp,top-cts,flow/vellum_mde/cts.tcl flow/vellum_mde/clock_balance.tcl flow/scripts/clock_repeaters.tcl flow/scripts/figures.tcl constraints/vellum_mde.sdc)
 	$(call run_corner_stage,flow/vellum_mde/cts.tcl,$(TOP)/4_1_cts.log,$(TOP_EARLY_ENV) CORNERS="WC BC",$(TOP_THREADS))
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_groute.odb $(call stamp,top-route,flow/scripts/route.tcl)
-	$(call run_corner_stage,flow/scripts/route.tcl,$(TOP)/5_2_route.log,$(TOP_EARLY_ENV) CORNERS="WC BC" ROUTE_THREADS=$(TOP_THREADS),$(TOP_THREADS))
+# The block's repair stage runs in its detailed route's session on the same
+# global-route slice views, as the slice's does. The final slice views come in
+# at the final stage, whose trims change only threshold voltages (the delay
+# chains to the final views' latency, port registers' clocks, setup and
+# hold), so that no wire is routed again.
+$(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb &: $(TOP)/5_1_groute.odb \
+        $(call stamp,top-route,flow/scripts/route.tcl flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl \
+                               flow/vellum_mde/post_groute.tcl flow/vellum_mde/pre_eco.tcl flow/vellum_mde/clock_balance.tcl)
+	$(call run_corner_stage,flow/scripts/route.tcl,$(TOP)/5_2_route.log,$(TOP_EARLY_ENV) CORNERS="WC BC" ROUTE_THREADS=$(TOP_THREADS) ROUTE_ECO=1,$(TOP_THREADS))
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(SLICE_VIEWS)/mde_slice_WC.lib $(SLICE_VIEWS)/mde_slice_BC.lib \
-                    $(call stamp,top-eco,flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl flow/vellum_mde/post_groute.tcl \
-                                      flow/vellum_mde/pre_eco.tcl flow/vellum_mde/clock_balance.tcl)
-	$(call run_corner_stage,flow/scripts/eco.tcl,$(TOP)/5_3_eco.log,$(TOP_ENV) CORNERS="WC BC" ROUTE_THREADS=$(TOP_THREADS),$(TOP_THREADS))
+.PRECIOUS: $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb
 
-$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(call stamp,top-final,flow/scripts/finish.tcl flow/scripts/hold_trim.tcl flow/scripts/figures.tcl)
+# Port registers, and the archive stages by the specification's rule, are
+# trimmed to 27 ps of the mean arrival, 3 ps inside the 30 ps of that rule.
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(SLICE_VIEWS)/mde_slice_WC.lib $(SLICE_VIEWS)/mde_slice_BC.lib \
+                    $(call stamp,top-final,flow/scripts/finish.tcl flow/scripts/vt_trim.tcl flow/scripts/figures.tcl \
+                                           flow/vellum_mde/pre_trim.tcl flow/vellum_mde/clock_balance.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(TOP)/6_final.log,$(TOP_ENV) CORNERS="WC BC",$(TOP_THREADS))
-	$(call run_corner_stage,flow/scripts/hold_trim.tcl,$(TOP)/6_2_hold_trim.log,$(TOP_ENV) CORNERS="WC BC",$(TOP_THREADS))
+	$(call run_corner_stage,flow/scripts/vt_trim.tcl,$(TOP)/6_2_vt_trim.log,$(TOP_ENV) CORNERS="WC BC" CLOCK_TRIM_BAR=27 CLOCK_TRIM_EXTRA='u_arc_*',$(TOP_THREADS))
 
 # The block GDS merges the slice layout and the kit's cell layouts into the
 # routed DEF. The SRAMs inside the slice have no layout.
@@ -500,33 +512,38 @@ power-sources: $(TOP)/2_3_pdn.odb
 # a verdict other than SIGNOFF PASS fails make signoff at its end.
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# Each level's sign-off runs beside the block's final stage or the own
+# checks, so that the two together fill the 15 cores.
+SIGNOFF_JOBS ?= 7
+
 $(SIGNOFF_OUT)/mde_slice.verdict: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
-	start=$$(date +%s); signoff run signoff/mde_slice.toml -j 4 --record --out $(SIGNOFF_OUT)/mde_slice \
+	start=$$(date +%s); signoff run signoff/mde_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/mde_slice \
 	    2>&1 | tee $(SIGNOFF_OUT)/mde_slice.log || true; \
-	    echo "signoff/mde_slice 4 $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
+	    echo "signoff/mde_slice $(SIGNOFF_JOBS) $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
 	grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/mde_slice.log | tail -1 > $@
 
 $(SIGNOFF_OUT)/vellum_mde.verdict: $(TOP)/6_final.odb $(TOP)/6_final.gds $(SLICE_VIEWS)/mde_slice_TC.lib \
                                    $(SIGNOFF_OUT)/mde_slice.verdict
 	mkdir -p $(SIGNOFF_OUT)
-	start=$$(date +%s); signoff run signoff/vellum_mde.toml -j 4 --record --out $(SIGNOFF_OUT)/vellum_mde \
+	start=$$(date +%s); signoff run signoff/vellum_mde.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/vellum_mde \
 	    2>&1 | tee $(SIGNOFF_OUT)/vellum_mde.log || true; \
-	    echo "signoff/vellum_mde 4 $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
+	    echo "signoff/vellum_mde $(SIGNOFF_JOBS) $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
 	grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/vellum_mde.log | tail -1 > $@
 
 # Both levels from their sources to GDS, the sign-off of each, then the
 # project's own checks on the final databases. The slice and the block run
 # side by side: the block is placed, clocked and routed on the slice's
-# tree-stage views while the slice routes, and takes the final views at its
-# repair stage. The slice's sign-off runs while the block finishes. Every
-# step runs, and any failure fails the target.
+# global-route views while the slice routes, and takes the final views at
+# its final stage. The slice's sign-off and the hand-off views run while the
+# block finishes, and the own checks beside the block's sign-off. Every step
+# runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
 	failed=0; \
-	$(MAKE) -j 2 -k $(SIGNOFF_OUT)/mde_slice.verdict $(TOP)/6_final.gds $(SLICE_VIEWS)/mde_slice_TC.lib || failed=1; \
-	$(MAKE) -j 3 -k $(SIGNOFF_OUT)/vellum_mde.verdict flat-timing check-targets views || failed=1; \
-	$(MAKE) -j 2 -k reset-sim scan-sim SCAN_SLICE_DB=$(SLICE)/6_final.odb SCAN_TOP_DB=$(TOP)/6_final.odb || failed=1; \
+	$(MAKE) -j 3 -k $(SIGNOFF_OUT)/mde_slice.verdict views || failed=1; \
+	$(MAKE) -j 5 -k $(SIGNOFF_OUT)/vellum_mde.verdict flat-timing check-targets reset-sim scan-sim \
+	    SCAN_SLICE_DB=$(SLICE)/6_final.odb SCAN_TOP_DB=$(TOP)/6_final.odb || failed=1; \
 	for level in mde_slice vellum_mde; do \
 	    echo "$$level: $$(cat $(SIGNOFF_OUT)/$$level.verdict 2>/dev/null || echo 'no verdict')"; \
 	    grep -qx 'SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.verdict 2>/dev/null || failed=1; \

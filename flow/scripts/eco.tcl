@@ -82,7 +82,8 @@ if {[file exists $pre_eco]} {
 # repair_design cannot buffer on a routed database (RSZ-0074), and the
 # global route's last setup repair, on the route's own estimate, left nets
 # over the slew limit (167 pins at SS on the slice). The driver of each such
-# net takes the next larger drive of its family, up to four times.
+# net takes the next larger drive of its family, one step a round. Four
+# rounds left a BUFx6f on a 73 um net of fanout 11 still climbing.
 proc drive_size {name} {
     if {![regexp {^(.+?)x(p?)([0-9]+)(p[0-9]+)?([a-z]*)_(ASAP7_75t_[A-Z]+)$} $name -> family point whole fraction suffix vt]} {
         return ""
@@ -144,7 +145,7 @@ proc slew_violators {} {
 }
 
 set resized_for_slew 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set drivers {}
     foreach name [slew_violators] {
         set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
@@ -169,6 +170,55 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 set over [slew_violators]
 puts "eco: [llength $over] pins over the slew limit after $resized_for_slew resizes: [lrange $over 0 19]"
+
+# A net still over the limit gets a buffer at the centre of its pins, which
+# takes over every load. Its driver had no larger drive (AOI211x1 on SLVT
+# drove 38 um at 0.474 ns on the slice), or the wire itself set the slew (a
+# BUFx24 on a 73 um net of fanout 11). The setup repair below then judges
+# the paths through the new buffer.
+set slew_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set slew_nets {}
+foreach name $over {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+    if {[llength [$net getBTerms]]} continue
+    lappend slew_nets $net
+}
+set buffered 0
+foreach net [lsort -unique $slew_nets] {
+    set driver ""
+    set loads {}
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver $candidate
+        } elseif {[$candidate isInputSignal]} {
+            lappend loads $candidate
+        }
+    }
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} continue
+    set buffer [odb::dbInst_create $block $slew_buffer slew_buffer_$buffered]
+    set output [odb::dbNet_create $block slew_buffer_${buffered}_out]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach pin [list $driver {*}$loads] {
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set count [expr {[llength $loads] + 1}]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+puts "eco: $buffered nets buffered for slew, [llength [slew_violators]] pins over the limit left"
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -135,6 +135,20 @@ if {$with_tree} {
         unset_clock_uncertainty -setup $sram_clock_pins
     }
 
+    # The recovery above sizes and swaps cells on nets that it does not judge
+    # for slew, and left pins over the limit (_106542_/A2 at 0.478 ns on the
+    # slice, 21 pins at SS after extraction). Design repair therefore runs
+    # once more, on the recovered route read back as before.
+    estimate_parasitics -global_routing -spef_file $level_dir/5_1_groute_recovered.spef
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $level_dir/5_1_groute_recovered_$corner.spef
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $level_dir/5_1_overflow_slew.rpt
+
     check_placement -verbose
     global_connect
     estimate_parasitics -global_routing
@@ -155,6 +169,12 @@ if {[file exists $post_groute]} {
 
 write_stage 5_1_groute
 write_guides $level_dir/5_1_groute.guide
+
+# The routed estimate, one file a corner, from which the slice's early
+# timing views are written for the block
+if {$with_tree} {
+    estimate_parasitics -global_routing -spef_file $level_dir/5_1_groute.spef
+}
 
 # ------------------------------------------------------------------------------
 # Picture
