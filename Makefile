@@ -210,7 +210,8 @@ $(TOP)/3_3_place.odb: $(TOP)/3_1_scan.odb \
 # FF, and the 15 ps margin gave 1,885 buffers at the archive stage fences,
 # where 69 of the detailed route's last 114 violations lay. The block's
 # repair stage on the final slice views repairs what extraction shows.
-$(TOP)/5_1_groute.odb: $(TOP)/4_1_cts.odb $(call stamp,top-groute,flow/scripts/groute.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl flow/vellum_mde/post_groute.tcl)
+$(TOP)/5_1_groute.odb: $(TOP)/4_1_cts.odb $(call stamp,top-groute,flow/scripts/groute.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl flow/vellum_mde/post_groute.tcl \
+                                                 flow/vellum_mde/pre_groute.tcl flow/vellum_mde/scan_budgets.tcl flow/vellum_mde/clock_balance.tcl)
 	$(call run_corner_stage,flow/scripts/groute.tcl,$(TOP)/5_1_groute.log,$(TOP_EARLY_ENV) GROUTE_SOURCE=4_1_cts GROUTE_HOLD_MARGIN=5 CORNERS="WC BC",$(TOP_THREADS))
 	sed -n '/Final congestion report/,/^Total/p' $(TOP)/5_1_groute.log > $(TOP)/5_1_congestion.txt
 
@@ -295,7 +296,8 @@ $(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb $(SLICE_EARLY)/mde_slice_BC.lib \
 # hold), so that no wire is routed again.
 $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb &: $(TOP)/5_1_groute.odb \
         $(call stamp,top-route,flow/scripts/route.tcl flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl \
-                               flow/vellum_mde/post_groute.tcl flow/vellum_mde/pre_eco.tcl flow/vellum_mde/clock_balance.tcl)
+                               flow/vellum_mde/post_groute.tcl flow/vellum_mde/pre_eco.tcl flow/vellum_mde/clock_balance.tcl \
+                               flow/vellum_mde/scan_budgets.tcl)
 	$(call run_corner_stage,flow/scripts/route.tcl,$(TOP)/5_2_route.log,$(TOP_EARLY_ENV) CORNERS="WC BC" ROUTE_THREADS=$(TOP_THREADS) ROUTE_ECO=1,$(TOP_THREADS))
 
 .PRECIOUS: $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb

@@ -111,8 +111,11 @@ set_output_delay {*}$outside -min 0    $ring_out
 # ------------------------------------------------------------------------------
 
 # In func mode the slice's budget leaves its chain output 450 ps outside the
-# slice. The wire to the block's south edge is allowed 200 ps of that, so the
-# block's outside keeps 250 ps.
+# slice, and the block's outside keeps 250 ps of it. Both count from the mean
+# register arrival, but this reference pin clocks about 34 ps after the
+# slices' mean at SS, so the wire gets about 166 ps on inputs and 209 ps on
+# outputs. The block's repair holds it to that by the slice scan budgets
+# (flow/vellum_mde/scan_budgets.tcl).
 if {$mode eq "func"} {
     set scan_clk_budget  250
     set scan_ring_budget 1600

@@ -646,9 +646,11 @@ Clock tree, repair  4_1_cts.odb             flow/scripts/cts.tcl (slice),
 Global route,       5_1_groute.odb          flow/scripts/groute.tcl
 repair
 Detailed route      5_2_route.odb           flow/scripts/route.tcl
-Timing repair,      5_3_eco.odb             flow/scripts/eco.tcl
-route
+Timing repair,      5_3_eco.odb             flow/scripts/eco.tcl, in the
+route                                       detailed route's session
 Fill, extraction    6_final.odb             flow/scripts/finish.tcl
+Threshold voltage   6_final.odb             flow/scripts/vt_trim.tcl
+trims
 =================== ======================= ==================================
 
 Global placement reads the placed pins and is routability-driven, with the
@@ -666,11 +668,25 @@ whose don't-touch nets cannot be buffered. The archive inputs are delayed to
 25 ps of hold, and the chain of a fenced flop is placed just west of its fence,
 in the flop's row.
 
+The repair stage runs in the detailed route's session, so that the router
+keeps its wires and routes again only the nets that the repair changes. It
+resizes drivers of nets over the slew limit and buffers those that have no
+larger drive. The final stage ends with trims that change only threshold
+voltages, so that the wires and the extracted parasitics stay valid. The
+clock buffers from a port register outside its skew bar towards the root
+are swapped one at a time, cells on setup paths that this makes fail are
+swapped to a faster twin, and cells ahead of hold misses to a slower one.
+The bar is 40 ps in the slice (sign-off's 44.4 ps less a margin for the
+typical corner, which the trim does not load) and 27 ps in the block, whose
+archive stages must stay within 30 ps of the mean.
+
 The block is synthesized with the slice as a black box. Its floorplan,
-placement, clock tree and routing read slice views written from the slice
-after its clock tree, so that the block can start while the slice routes.
-Its repair stage, finish and checks read the views of the routed slice,
-written from its final database and extracted parasitics. The abstract
+placement, clock tree, routing and repair stage read slice views written
+from the slice after its global route, so that the block can start while
+the slice routes. Its final stage and checks read the views of the routed
+slice, written from its final database and extracted parasitics, and the
+block's delay chains are first trimmed by threshold voltage to the final
+views' mean latency. The abstract
 (write_abstract_lef) is the same at both stages, because it blocks M1 to M5
 and the implant layers over the whole slice and M6 over the SRAM row. The
 Liberty of each corner is written in a separate session. Block figures

@@ -749,3 +749,72 @@ The port registers at the slice ports now lie within -31.9 to +30.1 ps of the
 insertion at both corners. The archive stages lie within -10.8 to +32.4 ps of
 the mean at SS, and 80 of the 2,055 are beyond the 30 ps rule; at FF they lie
 within -9.3 to +16.9 ps.
+
+16 Archive Input Slew Traced to Coupling in the West Channel
+=============================================================
+
+The six slew misses of section 15 were read again from the sign-off run's
+own layout and parasitics, in OpenSTA with the sign-off Liberty and the
+block's constraints (``input1617/A`` 409.7 ps at SS, as sign-off gave). All
+513 channel buffers are BUFx12f. The table below gives the failing inputs
+and the two nearest misses, with the wire from the west pin to the channel
+buffer (segment 1) and from the buffer to stage 1 (segment 2), routed
+lengths from the final DEF and capacitance from the SS parasitics.
+
+===================  =========  ===========  ==========  ===============  ==============
+Buffer input         Segment 1  Segment 2    Segment 1   Capacitance      Slew SS / TT
+                     (um)       (um)         (fF)        (fF/um)          (ps)
+===================  =========  ===========  ==========  ===============  ==============
+input1617 ([48])     182.7      86.6         46.6        0.255            409.7 / 326.0
+input1424 ([315])    184.5      88.8         42.4        0.230            377.5 / 301.9
+input1382 ([278])    184.4      67.0         42.0        0.227            372.7 / 297.9
+input1386 ([281])    186.3      68.8         40.2        0.216            353.6 / 280.4
+input1391 ([286])    188.7      71.3         38.4        0.203            340.8 / 271.6
+input1381 ([277])    183.8      66.9         36.0        0.196            318.8 / 253.1
+input1695 ([99])     184.1      114.1        36.7        0.199            314.9 / 247.4
+===================  =========  ===========  ==========  ===============  ==============
+
+Length alone does not set these slews. Each of the seven leaves its own M6
+track within 16 um of the pin, drops on M7 and runs its M6 along the channel
+or the slice edge beside it, one track (64 nm) from other archive wires:
+``arc_in_data[48]`` has 18.0 fF of coupling to net1696 and 13.9 fF to
+net1480, both channel buffer outputs. Segment 1 of the other inputs has a
+median of 0.130 fF/um and a 90th percentile of 0.170. The global route
+already puts them there (89 port nets and 106 buffer outputs have M6 guides
+along the channel), because the route reserves leave the channel's M6 open,
+and its slew screen, on the platform's 0.176 fF/um, read 244 ps for
+``input1617/A``. The worst slew by segment-1 length over all 513 inputs:
+
+==================  ======  ==================
+Segment 1 (um)      Inputs  Worst slew SS (ps)
+==================  ======  ==================
+0 to 100            161     130
+100 to 120          32      158
+120 to 140          32      187
+140 to 160          32      277
+160 to 180          163     290
+180 to 200          93      410
+==================  ======  ==================
+
+A fit over the 320 inputs above 120 um (7.38 C + 0.50 RC - 19.6, C in fF and
+R in kOhm, 4.2 ps rms) gives the longest segment 1 that meets 320 ps as
+257 um on its own track (0.13 fF/um), 160 um at 0.225 fF/um and 143 um at
+0.255 fF/um. Bits lie up to 71.2 um from the channel, so the two segments of
+the farthest bits add to about 376 um, and segment 2 within 235 um leaves
+segment 1 at least 141 um: the coupling must go as well as the length.
+
+Two changes follow, both at the block's placement and global route. The
+channel buffers are placed with segment 1 under 140 um
+(``flow/scripts/fence_ports.tcl``); on a copy of the placed block this gave
+149.0 um for the longest segment 1 and 231.3 um for the longest segment 2
+(Manhattan to the buffer pin and the farthest load), where 190 um gave 189.1
+and 231.2 um. The archive route takes no M6 along the west channel (a
+region adjustment of 1.0 in ``flow/vellum_mde/post_groute.tcl``); on the
+global-routed block of section 15 it took the M6 runs along the channel from
+89 to 0 port nets and from 106 to 0 buffer outputs. A smaller channel buffer
+(BUFx6f or BUFx4f, 1.16 or 0.98 fF of input against 2.26) gained only 9 to
+11 ps at 182 um on the placement estimate, and a double-spacing rule on M6
+and M7 did not finish its archive-only global route in 20 minutes. Neither
+change had been through a detailed route when it was committed; the worst
+segment 2 of section 15 (``arc_in_data[256]``, 223 um, 307 ps) also sits
+beside two other archive wires.

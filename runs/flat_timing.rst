@@ -133,3 +133,60 @@ misses are the block's wires to and from the slices' scan ports at SS in the
 functional mode, 2.2 to 36.2 ps over the budget; the shift mode, whose clock
 is the 100 MHz scan clock, passes. Each session reports one driver without
 parasitics (``Found 1 unannotated drivers``), which was not traced.
+
+7 Slice Scan Ports Traced to M3 Wires in the Spine
+==================================================
+
+The six misses of section 6 were traced in sta on the same netlists and
+parasitics. All are the block's own wires between a south-edge scan port and
+a slice scan pin, and the slice's first cell sits at its pin. The worst,
+``u_slice_sw/scan_in[1]``, starts at port ``scan_in[9]``: the port buffer
+(BUFx2) takes 40.4 ps and the 227 um wire that follows, 193 um of it on M3 up
+the spine (7.2 kOhm), takes 159.7 ps and arrives with 496 ps of slew. With
+the 250 ps input delay, 34.2 ps from the block's reference pin to the
+slices' mean arrival and 1.9 ps of the pin, that is 486.2 ps. The layer
+decides it: of the 12 core-clock scan inputs, the 7 routed wholly on M3 use
+438.7 to 486.2 ps, and the 4 on M5 and M7 use 382.8 to 404.6 ps, at 190 to
+220 um. ``u_slice_nw/scan_out[1]`` uses 211.0 ps of block wire through two
+repeaters and the output buffer (452.2 ps).
+
+The block's own flow never sees these paths as critical. Its constraints
+give the scan ports 250 ps outside the block and so leave the wire 200 ps,
+but the reference pin clocks about 34 ps after the slices' mean at SS, so
+the wire has about 166 ps on inputs and 209 ps on outputs. In the block's
+session the endpoint is the slice view's setup arc, a fixed -138.9 ps with
+no slew dependence, so the block read +164.7 to +308.0 ps of slack on the 12
+inputs and +25.4 ps on ``u_slice_nw/scan_out[1]``, outside every repair
+margin. A slice input has no slew limit in the view, so the slew repair
+never buffered the inputs either.
+
+A repair on the final block with the budget in place of the view's arcs
+resized 27 cells and left -11.7 ps, since sizing cannot shorten a 200 um M3
+wire. The block's global route was run again three times on 2 threads from
+the same tree (4_1_cts.odb of commit c833f18) and measured on its routed
+estimate against the budget at SS:
+
+=============================  =================  ===============  ========================
+Figure                         Flow unchanged     Budgets only     Budgets and repeaters
+=============================  =================  ===============  ========================
+12 clk scan inputs (slack)     -80.3 to +25.2 ps  -12.7 to +63.4   +7.8 to +42.7 ps
+12 clk scan outputs (slack)    -11.8 to +11.9 ps  +23.5 to +39.1   +23.4 to +40.0 ps
+Slew at slice scan inputs      226 to 524 ps      184 to 417 ps    44 to 117 ps
+Block setup WNS, no budgets    -28.6 ps           -27.8 ps         -40.0 ps
+=============================  =================  ===============  ========================
+
+The block flow therefore puts a repeater halfway along each core-clock scan
+input (``flow/vellum_mde/pre_groute.tcl``) and, while the global route and
+the repair stage repair, replaces the slices' scan arcs with the check and
+delay that the 450 ps budget leaves, counted from the block's register mean
+(``flow/vellum_mde/scan_budgets.tcl``). No budget or constraint value
+changes. The worse block WNS with repeaters (-40.0 ps) was at archive
+stage-1 and stage-4 paths and was not explained; the same stage read -17.8
+ps on 7 threads in the build and -26.3 ps on 2 threads. Not yet run through
+detailed route and flat timing when committed.
+
+Noticed and not acted on: the slice's timing view sets no transition limit
+on its inputs, so no check at either level bounds the slew at a slice input.
+In the flat session about 300 slice inputs (mostly ``pix_data``) read 320 to
+557 ps at SS, and ``u_slice_sw/hold5577/A`` inside the slice reads 496 ps
+against the kit's 320 ps limit.

@@ -83,10 +83,13 @@ foreach chain $chains {
 # far bits drove 292 um to stage 1 and missed slew and setup. Each buffer now
 # stands where both its wires stay under segment_limit, the most constrained
 # bits first, and the rest fill the remaining places along the whole channel,
-# so the M7 drops spread over it. The pin's wire has its own, lower limit,
-# because it is driven from outside the block.
+# so the M7 drops spread over it. The pin's wire is driven by the SDC's BUFx2
+# and stays under 140 um, because beside another archive wire it reached
+# 0.41 ns of slew at 183 um (Block Route and First Sign-Off Run, section 16).
+# Bits more than about 65 um from the channel then have no place that meets
+# both limits, and take the nearest one.
 set segment_limit 225.0
-set port_limit    190.0
+set port_limit    140.0
 set in_channel [dict create]
 if {[llength $west_inputs]} {
     set west_blocks {}

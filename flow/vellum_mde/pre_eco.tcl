@@ -78,3 +78,6 @@ foreach clock {clk ring_clk} {
         }
     }
 }
+
+# Slice scan budgets
+source $::env(FLOW_DIR)/$level/scan_budgets.tcl
