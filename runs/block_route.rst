@@ -803,15 +803,22 @@ R in kOhm, 4.2 ps rms) gives the longest segment 1 that meets 320 ps as
 the farthest bits add to about 376 um, and segment 2 within 235 um leaves
 segment 1 at least 141 um: the coupling must go as well as the length.
 
-Two changes follow, both at the block's placement and global route. The
+Two changes were tried, both at the block's placement and global route. The
 channel buffers are placed with segment 1 under 140 um
 (``flow/scripts/fence_ports.tcl``); on a copy of the placed block this gave
 149.0 um for the longest segment 1 and 231.3 um for the longest segment 2
 (Manhattan to the buffer pin and the farthest load), where 190 um gave 189.1
-and 231.2 um. The archive route takes no M6 along the west channel (a
-region adjustment of 1.0 in ``flow/vellum_mde/post_groute.tcl``); on the
-global-routed block of section 15 it took the M6 runs along the channel from
-89 to 0 port nets and from 106 to 0 buffer outputs. A smaller channel buffer
+and 231.2 um. The archive route was also given no M6 along the west channel
+(a region adjustment of 1.0 in ``flow/vellum_mde/post_groute.tcl``). On the
+global-routed block of section 15 alone this took the M6 runs along the
+channel from 89 to 0 port nets and from 106 to 0 buffer outputs, but in the
+block's own global route (flow of 313e0e8) the archive reroute then put
+57,082 um of archive guides on M4 and 21,968 um on M5, against 1,170 and
+7,023 um without it, since the router took the channel on M4 although the
+reroute allows only M6 and M7. That is the failure of section 12, so the
+adjustment was taken out before the detailed route; the 140 um limit
+stays. With the limit alone, a wire of 149 um beside two archive wires is
+estimated at about 334 ps, so the coupling remains open. A smaller channel buffer
 (BUFx6f or BUFx4f, 1.16 or 0.98 fF of input against 2.26) gained only 9 to
 11 ps at 182 um on the placement estimate, and a double-spacing rule on M6
 and M7 did not finish its archive-only global route in 20 minutes. Neither

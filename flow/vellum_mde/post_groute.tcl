@@ -43,28 +43,6 @@ if {[info exists archive_changed]} {
 if {![info exists archive_report]} {
     set archive_report $level_dir/5_1_overflow_archive.rpt
 }
-# No archive M6 along the west channel. There a bit ran beside other bits'
-# wires on the next track, at about twice its own track's capacitance, and
-# the port wires so coupled went over the slew limit (section 16), so each
-# bit keeps to its own track over the slice and drops to the channel on M7.
-set die [$block getDieArea]
-set channel_south [$die yMin]
-set channel_north [$die yMax]
-set channel_east  [$die xMin]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock] || [$box xMin] != [$die xMin]} continue
-    if {[$box yMin] == [$die yMin]} {
-        set channel_south [$box yMax]
-        set channel_east  [$box xMax]
-    } else {
-        set channel_north [$box yMin]
-    }
-}
-set_global_routing_region_adjustment \
-    [lmap value [list [$die xMin] $channel_south $channel_east $channel_north] {ord::dbu_to_microns $value}] \
-    -layer M6 -adjustment 1.0
-
 if {[llength $route_nets]} {
     set_routing_layers -signal M6-M7 -clock $::env(CLOCK_LAYERS)
     foreach net $route_nets {

@@ -130,14 +130,15 @@ placement, with the project's floorplan check and `signoff run --early` on
 both levels (`ci-flow`). Other targets: `make slice-cts`, `make slice-groute`,
 `make slice-route`, `make top-place`, `make scan-sim`, `make reset-sim`,
 `make check-targets`, `make flat-timing`, `make views` and `make help`.
-`make signoff` takes both levels from a clean checkout to GDS, two make jobs
-at a time (the slice on 8 threads, the block on 7): the block is placed,
-clocked and routed on the slice's tree-stage views while the slice routes,
-and takes the final views at its repair stage. It then runs `signoff run` on
-each level with `--record`, builds the hand-off views (`make views`: GDS,
-LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC in `build/views`), and
-runs the project's own checks; it fails unless both verdicts are SIGNOFF
-PASS. Each stage's wall time goes to `build/stage_times.txt` (Stage Wall
+`make signoff` takes both levels from a clean checkout to GDS (the slice on
+8 threads, the block on 7): the block is placed, clocked, routed and
+repaired on the slice's global-route views while the slice routes, and takes
+the final views at its final stage, which changes only threshold voltages.
+It runs `signoff run` on each level with `--record` (7 cores each), the
+slice's beside the block's final stage and the hand-off views (`make views`:
+GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC in
+`build/views`), the block's beside the project's own checks; it fails unless
+both verdicts are SIGNOFF PASS. Each stage's wall time goes to `build/stage_times.txt` (Stage Wall
 Times). It takes longer than a session here and has not yet been run from
 end to end. `make views` has run on the final databases of 7a9f80d and
 wrote every view with its checksum to `build/views/MANIFEST` in about 9
