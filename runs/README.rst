@@ -91,6 +91,14 @@ block  placement    484 x 403   -26.8         -0.028      -       -         -   
 block  cts          484 x 403   +3.6          0.0         +6.9    -         -      -            block_route.rst
 block  groute       484 x 403   -17.8         -0.033      +3.2    0         -      -            block_route.rst
 block  route        484 x 403   +24.5         0.0         -9.8    -         0      -            block_route.rst
+slice  groute       221 x 197   +24.4         0.0         +1.1    0         -      23,249       slice_freeze.rst
+slice  route        221 x 197   -13.5         -0.019      +2.5    -         0      23,249       slice_freeze.rst
+slice  final        221 x 197   +3.9          0.0         +1.9    -         0      23,250       slice_freeze.rst
+block  placement    484 x 403   -26.8         -0.028      -       -         -      -            block_route.rst
+block  cts          484 x 403   +1.1          0.0         +6.9    -         -      -            block_route.rst
+block  groute       484 x 403   -142.4        -0.282      +3.4    0         -      -            block_route.rst
+block  route        484 x 403   +43.6         0.0         -13.6   -         0      -            block_route.rst
+block  final        484 x 403   +38.9         0.0         +2.2    -         0      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and
@@ -130,9 +138,17 @@ slice rebuilt from placement with scan chains by clock branch
 (slice_freeze.rst section 15): its tree and global route without the trunk
 buffer limit (the route was stopped), then its tree, global route,
 extracted route and repair stage with the limit; the repair stage's figures
-are those of its final database before the hold trim. The last four block
+are those of its final database before the hold trim. The next four block
 rows are the block rebuilt on that slice's tree-stage views
 (block_route.rst section 14); its route row is extracted on those views.
+The last three slice rows are that slice routed again from its global route
+with the flow of c833f18 (slice_freeze.rst section 16): global route,
+extracted route, and the final database after the threshold-voltage trims,
+with hold as sign-off read it. The last five block rows are the block of
+block_route.rst section 17 on that slice's global-route views (flow of
+29aa3ad); its global-route setup is from before the archive reroute, its
+route row is extracted before the repair stage, and its final row is after
+the final stage's trims on the final views.
 
 2 Generated Files
 =================

@@ -190,3 +190,28 @@ on its inputs, so no check at either level bounds the slew at a slice input.
 In the flat session about 300 slice inputs (mostly ``pix_data``) read 320 to
 557 ps at SS, and ``u_slice_sw/hold5577/A`` inside the slice reads 496 ps
 against the kit's 320 ps limit.
+
+8 Blocks of the Restructured Flow
+=================================
+
+``make flat-timing`` was run on the final slice of Slice Back End of the
+Frozen RTL, section 16, and the final block of Block Route and First
+Sign-Off Run, section 17 (flow of 29aa3ad, with the scan repeaters and
+budgets of section 7). All four sessions pass:
+
+.. code-block:: text
+
+   corner WC mode func: worst setup 4.1 ps, worst hold 8.3 ps
+   corner BC mode func: worst setup 162.4 ps, worst hold 2.2 ps
+   corner WC mode shift: worst setup 161.2 ps, worst hold 13.6 ps
+   corner BC mode shift: worst setup 439.1 ps, worst hold 4.7 ps
+   flat_timing: WC func passed
+   flat_timing: WC shift passed
+   flat_timing: BC func passed
+   flat_timing: BC shift passed
+
+The smallest margins against the 450 ps budget at SS in the functional mode
+are now at the scan ports that missed in section 6: ``u_slice_sw/scan_out[0]``
+uses 419.9 ps (30.1 ps left), ``u_slice_sw/scan_in[2]`` 411.6 ps and
+``u_slice_nw/scan_in[1]`` 409.3 ps. Each session still reports one driver
+without parasitics, which was not traced.

@@ -96,3 +96,28 @@ chain of ``make signoff`` comes to about 360 minutes, against the 330
 allowed. The block's repair stage is now the longest step that a session of
 its own makes whole; the final views change only the slice's timing, not its
 abstract.
+
+4 Stages of the Restructured Chain
+==================================
+
+The flow of commits c833f18 to 29aa3ad was run stage by stage under make
+(not as one ``make signoff``): the slice from its global route on 8
+threads, the block from its floorplan on 7 threads beside it, on the slice's
+global-route views. Helper sessions of 2 to 4 threads and a CI run at the
+lowest priority ran beside the slice's route, so its times are long. The
+table below gives the times from ``build/stage_times.txt``.
+
+=========================  =======  ========  ===============================================
+Stage                      Threads  Minutes   Note
+=========================  =======  ========  ===============================================
+slice global route         8        26.7      design repair once more after the recovery
+slice early views          8        4.4       abstract and two timing views, two at a time
+slice route and repair     8        153.3     route clean after 22 passes; repair stage 79 cells, its route 31.5
+slice final                8        6.3       fill, netlists, extraction
+slice trims                8        6.3       6 clock buffers, 30 setup cells, 1 hold cell
+slice views                8        2.6       abstract and three timing views side by side
+slice GDS                  1        0.5
+block placement            7        1.2
+block tree                 7        3.6
+block global route         7        7.2       scan repeaters and budgets, archive reroute
+=========================  =======  ========  ===============================================
