@@ -120,4 +120,23 @@ slice GDS                  1        0.5
 block placement            7        1.2
 block tree                 7        3.6
 block global route         7        7.2       scan repeaters and budgets, archive reroute
+block route and repair     7        115.5     route about 60, repair stage with its route 52.7
+slice sign-off             7        55.9      ``--record``, beside the block's route and final stage
+block final                7        2.5
+block trims                7        2.8       delay chains to the final views, 12 clock buffers
+block GDS                  1        0.9
+flat timing                4        8.4       four single-thread sessions side by side
+own checks                 4        26.8      check-targets, beside both sign-offs
 =========================  =======  ========  ===============================================
+
+Counted as one chain, the slice from synthesis to its final views takes
+about 213 minutes here (synthesis to tree about 19 from section 3, then
+26.7, 153.3, 12.6 and 3.1), the block's final stage and GDS 6, and the
+two sign-offs and own checks after that at least 56. The block's sign-off
+with drc had not finished after 70 minutes on 7 cores beside the slice's
+second sign-off. The route and repair of both levels ran beside helper
+sessions and other runs, so they are long: the slice's route took about
+120 minutes against 85 in section 3. The block's repair stage in its
+route's session routed for as long as a whole route, since its 214 changed
+archive nets spread over the whole channel. ``make signoff`` has not been
+run end to end in one session.

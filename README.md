@@ -17,40 +17,38 @@ archive bus.
 ![Final block: four mirrored slices around the spine and the archive channel (Block Route and First Sign-Off Run, section 15)](runs/block_final.png)
 
 The design is **not signed off**. The RTL, bench and model are complete,
-pass, and are frozen at 16a69f7. `make signoff` runs the slice and the
-block side by side, the block on the slice's tree-stage views until its
-repair stage, but it has not yet run from end to end. Its stages, measured
-one by one, add up to about 360 minutes against the 330 that a session
-allows (Stage Wall Times, section 3).
+pass, and are frozen at 16a69f7. `make signoff` has not yet run from end to
+end in one session; its stages were run one by one under make on the flow of
+commits c833f18 to 29aa3ad (Stage Wall Times, section 4).
 
-The slice (220.848 x 196.56 um) was rebuilt from its placement with scan
-chains that take each clock branch as one run, which cut the tree stage's
-hold buffers from 5,239 to 1,405, and with clock-tree trunk buffers at
-least every 100 um, which halved the late arrival of the raw-data clock
-gate at global route (Slice Back End of the Frozen RTL, section 15, commits
-2a67eb8 to a5d3d4f). Its global route ended with no negative slack
-(+24.4 ps setup at SS, +1.1 ps hold at FF), its detailed route was clean
-after 28 passes, and the repair stage now runs in the route's session, where
-it resized 92 drivers for slew and 52 cells for setup, added 9 hold buffers
-and routed the slice clean again in 32 minutes instead of a whole second
-route. The final slice reads +0.8 ps of setup at SS and, after a hold trim
-by threshold voltage, +1.8 ps of hold at FF; 29 pins remain over the slew
-limit at SS. Its sign-off (`--record`, section 15.6) passes 26 checks,
-slack among them, fails only on the port skew of 2 of 515 port registers
-(56.7 ps at SS against 44.4 ps) and is open on those slew pins.
+The slice (220.848 x 196.56 um) was routed again from its global route with
+three changes (Slice Back End of the Frozen RTL, section 16). Design repair
+runs once more after the global route's last setup recovery, so the repair
+stage after the detailed route found 12 slew drivers instead of 81 and
+buffered one net. The repair stage runs in the route's session and changed
+79 cells. The final stage trims by threshold voltage only: 6 clock buffers
+on the paths of late port registers, 30 data cells on the setup paths that
+this made fail, and one cell for hold. The final slice reads +3.9 ps of
+setup at SS and +1.9 ps of hold at FF at sign-off, with its port registers
+within -23.3 to +38.8 ps of the mean (limit 44.4 ps). Its sign-off
+(`--record`) passed every check and failed only on the two pending rows
+that no longer had a miss under them. Those rows are removed; the run
+without them had passed every check up to ir when this was written, and its
+verdict was not seen.
 
-The block (483.744 x 403.12 um) was rebuilt on that slice's tree-stage
-views. With a 5 ps global-route hold margin its repair added 4 hold buffers
-(1,885 with the slice's 15 ps), and its detailed route was clean after five
-passes in 52 minutes (Block Route and First Sign-Off Run, section 14). Its
-repair stage on the final slice views added two delay stages to the clk
-chain, delayed 190 archive inputs and routed the block clean again; the
-final block reads +14.2 ps of setup at SS and +2.2 ps of hold at FF. A
-sign-off without drc, lvs and the function checks passed slack and clocks
-at every corner and mode, ir, grid and routing; six archive input pins
-remain over the slew limit (up to 0.410 ns), and 80 of the 2,055 archive
-stage registers lie up to 2.4 ps beyond the 30 ps balance rule at SS
-(section 15). The IR-drop sums are 1.05% VDD and 1.13% VSS.
+The block (483.744 x 403.12 um) was placed, clocked, routed and repaired on
+the slice's global-route views, with archive port wires held under 140 um
+(Block Route and First Sign-Off Run, section 16) and a repeater on each
+core-clock scan input, repaired against the slice's 450 ps scan budget
+(First Flat Timing Run, section 7). Its final stage trimmed the delay chains
+to the final slice views and 12 archive-stage clock buffers, with no
+rerouting, and reads +38.9 ps of setup at SS and +2.2 ps of hold at FF.
+Flat timing across both levels passes at SS and FF in both modes. The
+block's sign-off passes slack, clocks, corners, grid, lvs, ir and routing;
+11 pins remain over the slew limit at SS (archive stage-1 inputs up to
+0.360 ns and three detector-port cells up to 0.326 ns), and its drc had not
+finished when this was written. Scan shift and the four-state reset
+simulation pass on the final netlists, and the own target checks pass.
 
 ## RTL freeze
 
@@ -76,23 +74,23 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Slice setup at placement (SS) | worst slack at least -44 ps | -0.9 ps (routability-driven placement) | flow of cb28dba (Slice Back End of the Frozen RTL, section 10) |
 | Block setup at placement (SS) | worst slack at least -44 ps | +9.9 ps (frozen outline); -30.6 ps setup, +5.7 ps hold after the tree | block stages of ed7d97f on the slice's tree-stage views |
 | Slice after clock tree | setup and hold met | +11.1 ps setup (SS), +5.7 ps hold (FF); 1,405 hold buffers with the scan chains by clock branch (5,239 before) | slice rebuilt from placement, flow of 3e48d2d (Slice Back End of the Frozen RTL, section 15.5) |
-| Slice global route | no overflow | 0 overflow; after its repair +24.4 ps setup (SS), +1.1 ps hold (FF); 20 minutes on 8 threads | same slice (section 15.5) |
-| Slice detailed route | no violation | 0 after 28 passes, about 85 minutes on 8 threads; extracted -21.6 ps setup (SS), +2.6 ps hold (FF); the repair stage in the route's session routed clean again in 32 minutes; final +0.8 ps setup (SS), +1.8 ps hold (FF) after the hold trim | same slice (section 15.5), flow of a5d3d4f |
-| Slice utilization | 54% final | 53.69% on the rebuilt final slice (cells 12,004 um2, SRAMs 11,236 um2, core 43,282 um2), within 53.0 to 54.5%; 54.88% on the slice of section 14 | `scripts/check_targets.tcl` on the final slice of a5d3d4f (Slice Back End of the Frozen RTL, section 15.6) |
-| Channel, outline | at most 12 um, 1.2:1 | 10 um; 483.744 x 403.12 um (1.2:1) fixed at RTL freeze, measured on the final block | `make check-targets` on the final block of Block Route and First Sign-Off Run, section 11 (flow of 073ecdb) |
-| SLVT share | at most 28% | 1.26% of the rebuilt final slice (1,057 of 83,758 cells); 0.23% of the earlier final block | `scripts/check_targets.tcl` (Slice Back End of the Frozen RTL, section 15.6; Block Route and First Sign-Off Run, section 11) |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | rebuilt slice 0.56% VDD and 0.61% VSS, rebuilt block 0.49% and 0.52%; sums 1.05% and 1.13% | `scripts/check_ir.tcl` on the final databases (Slice Back End of the Frozen RTL, section 15.6; Block Route and First Sign-Off Run, section 15) |
-| Archive input slew | 0.32 ns, every archive wire within the 235 um of the stage-4 outputs | 6 pins over at SS on the final block, worst 0.410 ns (252.8 ps at global route); windowed channel buffers, longest wire from a pin 187.1 um and from a buffer 228.8 um | Block Route and First Sign-Off Run, sections 13 and 15 |
-| Scan chains | every chain shifts | 4 slice chains and 20 block chains return their patterns on the final netlists | `make scan-sim` on the final databases of a5d3d4f |
-| Port-register skew, block | 44.4 ps at the block's registers at slice ports | -31.9 to +30.1 ps of the slice pins plus the final view's mean, at SS and FF | `scripts/check_targets.tcl` on the final block of Block Route and First Sign-Off Run, section 15 |
-| Reset | no control output unknown | passes for each reset and both | `make reset-sim`, commit 5c36741 |
+| Slice global route | no overflow | 0 overflow; after its repair +24.4 ps setup (SS), +1.1 ps hold (FF); design repair after the setup recovery buffered 113 nets; 26.7 minutes on 8 threads beside other runs | slice of Slice Back End of the Frozen RTL, section 16, flow of c833f18 |
+| Slice detailed route | no violation | 0 after 22 passes (about 120 minutes on 8 threads beside other runs); extracted -13.5 ps setup (SS), +2.5 ps hold (FF); the repair stage in the route's session changed 79 cells (12 slew drivers, 1 net buffered) and routed clean again in 31.5 minutes; final +3.9 ps setup (SS), +2.2 ps hold (FF) after the threshold-voltage trims | same slice (section 16), flow of c833f18 |
+| Slice utilization | 54% final | 53.72% on the final slice (cells 12,014 um2, SRAMs 11,236 um2, core 43,282 um2), within 53.0 to 54.5% | `make check-targets` on the final slice of section 16 (flow of c833f18) |
+| Channel, outline | at most 12 um, 1.2:1 | 10 um; 483.744 x 403.12 um (1.2:1) fixed at RTL freeze, measured on the final block | `make check-targets` on the final block of Block Route and First Sign-Off Run, section 17 |
+| SLVT share | at most 28% | 1.29% of the final slice (1,081 of 83,840 cells); 1.20% of the earlier whole design | `make check-targets` (Slice Back End of the Frozen RTL, section 16; Block Route and First Sign-Off Run, section 15) |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.56% VDD and 0.61% VSS, block 0.50% and 0.53%; sums 1.06% and 1.14% | `make check-targets` on the final databases of section 17 (flow of 29aa3ad) |
+| Archive input slew | 0.32 ns, every archive wire within the 235 um of the stage-4 outputs | 8 archive pins over at SS on the final block (stage-1 data inputs and two hold delay chain inputs on the wires from the channel buffers, worst 0.360 ns), which run beside other archive wires; the channel buffer inputs now pass (191.5 ps estimated at global route, port wires under 140 um) | Block Route and First Sign-Off Run, sections 16 and 17 |
+| Scan chains | every chain shifts | 4 slice chains and 20 block chains return their patterns on the final netlists | `make scan-sim` on the final databases of Block Route and First Sign-Off Run, section 17 (flow of 29aa3ad) |
+| Port-register skew, block | 44.4 ps at the block's registers at slice ports; archive stages within 30 ps of the mean | -25.0 to +43.9 ps of the slice pins plus the final view's mean at SS and FF; archive stages -11.7 to +25.7 ps at SS | `make check-targets` on the final block of Block Route and First Sign-Off Run, section 17 |
+| Reset | no control output unknown | passes for each reset and both | `make reset-sim` beside the same run, commit 7a22e33 |
 | Block after routing (SS / FF) | setup and hold met | setup -74.4 / -12.6 ps, hold -56.4 / -17.6 ps; 0 routing violations | Block Route and First Sign-Off Run, stages of 72f0303 |
 | Block route, frozen outline (SS / FF) | setup and hold met | placed at density 0.3, tree and global route on the final slice views; detailed route with 0 violations after 36 passes; extracted: setup +38.1 / +152.7 ps, hold -28.6 / -20.2 ps (186 endpoints, archive stage-1 inputs, whose nets are don't-touch) | Block Route and First Sign-Off Run, section 8, flow of 218798d |
-| Slice sign-off | SIGNOFF PASS | rebuilt slice: SIGNOFF FAIL with 26 checks passing, slack at every corner and mode, drc (92 of 460 windows), lvs, ir, routing, gatesim and mutants among them; clocks fail on port skew (2 of 515 port registers, 56.7 ps at SS against 44.4 ps); electrical open (21 slew pins at SS, worst 0.474 ns); runs/signoff.csv renewed | `signoff run signoff/mde_slice.toml --record` on the final slice of a5d3d4f (Slice Back End of the Frozen RTL, section 15.6) |
-| Block final (SS / FF) | setup and hold met | setup +14.2 / +177.1 ps, hold +8.5 / +2.2 ps; 0 routing violations after the repair stage's route | Block Route and First Sign-Off Run, section 15, flow of a5d3d4f on the final views of the rebuilt slice |
-| Block sign-off | SIGNOFF PASS | run without drc, lvs and the function checks: slack, clocks, ir, grid, routing, macros and corners pass; electrical open (6 archive input pins over 0.32 ns at SS, worst 0.410 ns); levels open on the slice; drc of the current grid not run | `signoff run signoff/vellum_mde.toml --only ...` on the final block of Block Route and First Sign-Off Run, section 15 |
+| Slice sign-off | SIGNOFF PASS | final slice of section 16: every check passes, slack (+3.9 ps setup SS, +1.9 ps hold FF), clocks (port registers -23.3 to +38.8 ps of the mean against 44.4 ps), electrical (no slew miss), drc (92 of 460 windows), lvs, ir, gatesim and mutants among them; the first run failed only on its two stale pending rows; the run without them had passed every check up to ir (slack, clocks, electrical, gatesim and mutants among them) when this was written, and its drc, routing and verdict were not seen | `signoff run signoff/mde_slice.toml --record` on the final slice of section 16 (flow of 29aa3ad) |
+| Block final (SS / FF) | setup and hold met | setup +38.9 / +160.8 ps, hold +8.3 / +2.2 ps after the final stage's trims (delay chains to the final views, 12 archive-stage clock buffers); 0 routing violations | block of Block Route and First Sign-Off Run, section 17, flow of 29aa3ad |
+| Block sign-off | SIGNOFF PASS | run with `--record` beside the slice's: slack (30 of 30), clocks, corners, crossings, equiv, grid, macros, placement, ir, power, routing, lvs, gatesim, mutants, bench and coverage pass; electrical open (11 slew pins at SS, worst 0.360 ns); drc and levels not seen, since the run had not finished when this was written | `signoff run signoff/vellum_mde.toml --record` on the final block of section 17 |
 | Slice detailed route, GDS, DRC, LVS | see the specification | 0 violations after pass 8 (42.9 minutes) and after the repair stage's second route; final setup +5.6 ps (SS), hold +3.8 ps (FF); DRC passes on 92 of 460 windows, LVS (metal traced to the pins, no deck in the kit) passes | flow of cb28dba (Slice Back End of the Frozen RTL, section 10), `signoff run` |
-| Flat timing | no slice port path worse than its budget | SS shift, FF func and FF shift pass; SS func misses 6 slice scan ports (452.2 to 486.2 ps used of 450) | `make flat-timing` on the final databases of a5d3d4f (First Flat Timing Run, section 6) |
+| Flat timing | no slice port path worse than its budget | passes at SS and FF in both modes | `make flat-timing` on the final databases of section 17 (flow of 29aa3ad; First Flat Timing Run, section 8) |
 
 ## Layout of the repository
 
