@@ -32,9 +32,8 @@ this made fail, and one cell for hold. The final slice reads +3.9 ps of
 setup at SS and +1.9 ps of hold at FF at sign-off, with its port registers
 within -23.3 to +38.8 ps of the mean (limit 44.4 ps). Its sign-off
 (`--record`) passed every check and failed only on the two pending rows
-that no longer had a miss under them. Those rows are removed; the run
-without them had passed every check up to ir when this was written, and its
-verdict was not seen.
+that no longer had a miss under them. Those rows are removed, and the run
+without them gave SIGNOFF PASS for `mde_slice` (28 checks passed).
 
 The block (483.744 x 403.12 um) was placed, clocked, routed and repaired on
 the slice's global-route views, with archive port wires held under 140 um
@@ -86,7 +85,7 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Reset | no control output unknown | passes for each reset and both | `make reset-sim` beside the same run, commit 7a22e33 |
 | Block after routing (SS / FF) | setup and hold met | setup -74.4 / -12.6 ps, hold -56.4 / -17.6 ps; 0 routing violations | Block Route and First Sign-Off Run, stages of 72f0303 |
 | Block route, frozen outline (SS / FF) | setup and hold met | placed at density 0.3, tree and global route on the final slice views; detailed route with 0 violations after 36 passes; extracted: setup +38.1 / +152.7 ps, hold -28.6 / -20.2 ps (186 endpoints, archive stage-1 inputs, whose nets are don't-touch) | Block Route and First Sign-Off Run, section 8, flow of 218798d |
-| Slice sign-off | SIGNOFF PASS | final slice of section 16: every check passes, slack (+3.9 ps setup SS, +1.9 ps hold FF), clocks (port registers -23.3 to +38.8 ps of the mean against 44.4 ps), electrical (no slew miss), drc (92 of 460 windows), lvs, ir, gatesim and mutants among them; the first run failed only on its two stale pending rows; the run without them had passed every check up to ir (slack, clocks, electrical, gatesim and mutants among them) when this was written, and its drc, routing and verdict were not seen | `signoff run signoff/mde_slice.toml --record` on the final slice of section 16 (flow of 29aa3ad) |
+| Slice sign-off | SIGNOFF PASS | final slice of section 16: every check passes, slack (+3.9 ps setup SS, +1.9 ps hold FF), clocks (port registers -23.3 to +38.8 ps of the mean against 44.4 ps), electrical (no slew miss), drc (92 of 460 windows), lvs, ir, gatesim and mutants among them; the first run failed only on its two stale pending rows; the run without them gave **SIGNOFF PASS** (28 checks passed, runs/signoff.csv slice rows from the same figures) | `signoff run signoff/mde_slice.toml --record` on the final slice of section 16 (flow of 29aa3ad) |
 | Block final (SS / FF) | setup and hold met | setup +38.9 / +160.8 ps, hold +8.3 / +2.2 ps after the final stage's trims (delay chains to the final views, 12 archive-stage clock buffers); 0 routing violations | block of Block Route and First Sign-Off Run, section 17, flow of 29aa3ad |
 | Block sign-off | SIGNOFF PASS | run with `--record` beside the slice's: slack (30 of 30), clocks, corners, crossings, equiv, grid, macros, placement, ir, power, routing, lvs, gatesim, mutants, bench and coverage pass; electrical open (11 slew pins at SS, worst 0.360 ns); drc and levels not seen, since the run had not finished when this was written | `signoff run signoff/vellum_mde.toml --record` on the final block of section 17 |
 | Slice detailed route, GDS, DRC, LVS | see the specification | 0 violations after pass 8 (42.9 minutes) and after the repair stage's second route; final setup +5.6 ps (SS), hold +3.8 ps (FF); DRC passes on 92 of 460 windows, LVS (metal traced to the pins, no deck in the kit) passes | flow of cb28dba (Slice Back End of the Frozen RTL, section 10), `signoff run` |
