@@ -514,9 +514,11 @@ power-sources: $(TOP)/2_3_pdn.odb
 # a verdict other than SIGNOFF PASS fails make signoff at its end.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# Each level's sign-off runs beside the block's final stage or the own
-# checks, so that the two together fill the 15 cores.
-SIGNOFF_JOBS ?= 7
+# The slice's sign-off runs beside the block's final stage and trims for
+# about ten minutes and alone for the rest of its hour, and the block's
+# beside the own checks for about half an hour of its drc. Each takes 10
+# jobs, so that the cores stay full for most of the run.
+SIGNOFF_JOBS ?= 10
 
 $(SIGNOFF_OUT)/mde_slice.verdict: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)

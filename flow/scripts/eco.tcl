@@ -144,6 +144,12 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
+# The drivers are sized against a limit 20 ps inside the Liberty one. On
+# the block, three detector-port nets that this stage had brought under
+# 0.32 ns on the route before it read up to 0.326 ns once the stage's own
+# route was extracted (Block Route and First Sign-Off Run, section 18).
+set slew_margin 20.0
+set_max_transition [expr {320.0 - $slew_margin}] [current_design]
 set resized_for_slew 0
 for {set round 1} {$round <= 10} {incr round} {
     set drivers {}
@@ -219,6 +225,7 @@ foreach net [lsort -unique $slew_nets] {
     incr buffered
 }
 puts "eco: $buffered nets buffered for slew, [llength [slew_violators]] pins over the limit left"
+set_max_transition 320.0 [current_design]
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -77,18 +77,21 @@ foreach chain $chains {
 # The channel lies between the two hardened blocks on the west edge. Each
 # buffered bit leaves its M6 track on M7, drops to its buffer in the channel
 # and rises back, so the wire from the pin to the buffer and the one from the
-# buffer to stage 1 both carry the bit's distance from the channel. Neither
-# may be longer than the 235 um of M6 from stage 4 to the east pins, which
-# meets the slew limit. With the buffers packed into the western 100 um, the
-# far bits drove 292 um to stage 1 and missed slew and setup. Each buffer now
-# stands where both its wires stay under segment_limit, the most constrained
-# bits first, and the rest fill the remaining places along the whole channel,
-# so the M7 drops spread over it. The pin's wire is driven by the SDC's BUFx2
-# and stays under 140 um, because beside another archive wire it reached
-# 0.41 ns of slew at 183 um (Block Route and First Sign-Off Run, section 16).
-# Bits more than about 65 um from the channel then have no place that meets
-# both limits, and take the nearest one.
-set segment_limit 225.0
+# buffer to stage 1 both carry the bit's distance from the channel. The pin's
+# wire is driven by the SDC's BUFx2 and stays under port_limit, because beside
+# another archive wire it reached 0.41 ns of slew at 183 um (Block Route and
+# First Sign-Off Run, section 16). Within that, each buffer stands as far
+# east as its bit's pin wire allows, up to the point where its two wires are
+# equal, so that the buffer's wire to stage 1 is as short as it can be. Bits
+# of up to about 48 um from the channel then keep both wires under
+# segment_limit; the farthest, about 67 um out, drive up to 235 um, the run
+# from stage 4 to the east pins that the specification allows. With the far bits placed first at the middle of windows that
+# they could not meet, nearer bits were pushed west and drove up to 227 um to
+# stage 1, where eight stage-1 inputs read 0.32 to 0.36 ns of slew at SS in
+# sign-off (Block Route and First Sign-Off Run, section 18). The bits' targets
+# differ by their drops, so the M7 drops spread over about 45 um of the
+# channel.
+set segment_limit 190.0
 set port_limit    140.0
 set in_channel [dict create]
 if {[llength $west_inputs]} {
@@ -144,14 +147,19 @@ if {[llength $west_inputs]} {
     }
 
     # Places in columns along the channel, each column one buffer a row of
-    # the side. A bit's window is where both of its wires fit, and the bits
-    # with the narrowest windows choose first.
+    # the side, two buffer widths apart. A bit's target is the point where its
+    # two wires are equal, or, where the pin's wire would then be over
+    # port_limit, the point where it meets port_limit. The far bits, whose
+    # targets are fixed by their drops, choose first, and each bit takes the
+    # free column nearest its target that keeps its pin wire within the limit.
     set channel_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set half [expr {[llength $channel_rows] / 2}]
     set column_end [expr {min($channel_end - [$channel_buffer getWidth], [$die xMin] + round($port_limit * $dbu))}]
+    set pitch [expr {2 * [$channel_buffer getWidth]}]
     set longest_port   0
     set longest_buffer 0
+    set over_segment   0
     set outside 0
     dict for {side items} $sides {
         if {![llength $items]} continue
@@ -161,44 +169,35 @@ if {[llength $west_inputs]} {
             middle { set rows [list [lindex $channel_rows $half]] }
         }
         set row_y [lindex $rows [expr {[llength $rows] / 2}] 0]
-        set windows {}
+
+        set places {}
+        for {set x [expr {[$die xMin] + $site_width}]} {$x <= $column_end} {incr x $pitch} {
+            set x [expr {[$die xMin] + round(($x - [$die xMin]) / double($site_width)) * $site_width}]
+            lappend places $x
+        }
+        set used [lrepeat [llength $places] 0]
+
+        set targets {}
         foreach item $items {
             lassign $item height chain
-            set group [lindex $chain 2]
-            set drop  [expr {abs($height - $row_y)}]
+            set group   [lindex $chain 2]
+            set drop    [expr {abs($height - $row_y)}]
             set fence_x [[fence_box $group] xMin]
-            set low  [expr {$fence_x + $drop - round($segment_limit * $dbu)}]
-            set high [expr {[$die xMin] + round($port_limit * $dbu) - $drop}]
-            lappend windows [list [expr {$high - $low}] $low $high $drop $fence_x $chain]
+            set high    [expr {[$die xMin] + round($port_limit * $dbu) - $drop}]
+            set equal   [expr {([$die xMin] + $fence_x) / 2}]
+            lappend targets [list $drop [expr {min($high, $equal)}] $high $fence_x $chain]
         }
 
-        # The columns span the windows, with one column more than the rows
-        # need, so that the last bits still find a place inside theirs.
-        set lowest  [tcl::mathfunc::min {*}[lmap window $windows {lindex $window 1}]]
-        set highest [tcl::mathfunc::max {*}[lmap window $windows {lindex $window 2}]]
-        set span_low  [expr {max([$die xMin] + $site_width, $lowest)}]
-        set span_high [expr {min($column_end, $highest)}]
-        set columns [expr {int(ceil([llength $items] / double([llength $rows]))) + 1}]
-        set step    [expr {($span_high - $span_low) / double(max(1, $columns - 1))}]
-        set places  {}
-        for {set column 0} {$column < $columns} {incr column} {
-            set x [expr {$span_low + $column * $step}]
-            set x [expr {[$die xMin] + round(($x - [$die xMin]) / double($site_width)) * $site_width}]
-            lappend places [list $x [llength $rows]]
-        }
-
-        set used [lrepeat $columns 0]
-        foreach window [lsort -integer -index 0 $windows] {
-            lassign $window width low high drop fence_x chain
+        foreach target [lsort -integer -decreasing -index 0 $targets] {
+            lassign $target drop want high fence_x chain
             lassign $chain bterm port_net group path
-            set centre [expr {($low + $high) / 2}]
             set best -1
             foreach inside {1 0} {
-                for {set column 0} {$column < $columns} {incr column} {
-                    lassign [lindex $places $column] x capacity
-                    if {[lindex $used $column] >= $capacity} continue
-                    if {$inside && ($x < $low || $x > $high)} continue
-                    if {$best < 0 || abs($x - $centre) < abs([lindex $places $best 0] - $centre)} {
+                for {set column 0} {$column < [llength $places]} {incr column} {
+                    set x [lindex $places $column]
+                    if {[lindex $used $column] >= [llength $rows]} continue
+                    if {$inside && $x > $high} continue
+                    if {$best < 0 || abs($x - $want) < abs([lindex $places $best] - $want)} {
                         set best $column
                     }
                 }
@@ -207,12 +206,15 @@ if {[llength $west_inputs]} {
             if {$best < 0} {
                 error "fence_ports: no channel place left for [$bterm getName]"
             }
-            set x [lindex $places $best 0]
-            if {$x < $low || $x > $high} { incr outside }
+            set x [lindex $places $best]
+            if {$x > $high} { incr outside }
             lassign [lindex $rows [lindex $used $best]] buffer_y orient
             lset used $best [expr {[lindex $used $best] + 1}]
-            set longest_port   [expr {max($longest_port, $x - [$die xMin] + $drop)}]
-            set longest_buffer [expr {max($longest_buffer, $fence_x - $x + $drop)}]
+            set port_wire   [expr {$x - [$die xMin] + $drop}]
+            set buffer_wire [expr {$fence_x - $x + $drop}]
+            set longest_port   [expr {max($longest_port, $port_wire)}]
+            set longest_buffer [expr {max($longest_buffer, $buffer_wire)}]
+            if {$buffer_wire > round($segment_limit * $dbu)} { incr over_segment }
 
             set buffer [lindex $path 0]
             if {![string match BUF* [[$buffer getMaster] getName]]} {
@@ -227,8 +229,10 @@ if {[llength $west_inputs]} {
             dict set in_channel [$bterm getName] 1
         }
     }
-    puts [format "fence_ports: longest wire from a pin %.1f um, from a channel buffer %.1f um, %d buffers outside their window" \
-        [expr {$longest_port / double($dbu)}] [expr {$longest_buffer / double($dbu)}] $outside]
+    puts [format "fence_ports: %d buffer wires over %.0f um, %d pin wires over %.0f um" \
+        $over_segment $segment_limit $outside $port_limit]
+    puts [format "fence_ports: longest wire from a pin %.1f um, from a channel buffer %.1f um" \
+        [expr {$longest_port / double($dbu)}] [expr {$longest_buffer / double($dbu)}]]
 }
 
 # ------------------------------------------------------------------------------
