@@ -30,12 +30,12 @@ The formulas use the notation below.
 
 The formats below are used at the ports, in the registers and in the memories.
 
-=====================  ========  ==========  ===================================
+=====================  ========  ==========  ==========================================
 Quantity               Bits      Format      Meaning
-=====================  ========  ==========  ===================================
+=====================  ========  ==========  ==========================================
 Count N                16        unsigned    photons in one energy bin
 Log value L            12        u4.8        log2 N
-Weight code W          4         code        0: no weight, k: weight 2^(k-1)
+Weight code W          4         code        0 for no weight, k for weight 2^(k-1)
 Sensitivity A          16        s3.12       basis attenuation in log2 units
 Air-scan offset O      16        u8.8        log2 of the unattenuated counts
 LAMBDA                 16        u8.8        regularization weight
@@ -44,7 +44,7 @@ KEDGE_THRESHOLD        16        signed      compared with the K-edge value / 32
 K entry                21        s1.20       lambda times the inverse system
 c entry                21        s9.12       solution without neighbor term
 Estimate x             21        s9.12       basis value
-=====================  ========  ==========  ===================================
+=====================  ========  ==========  ==========================================
 
 3 Log Lanes
 ===========
@@ -72,17 +72,17 @@ Bin b of a tile word holds L in bits [16b+11:16b] and W in [16b+15:16b+12].
 
 One word of each slice memory holds one pixel, as follows.
 
-===================  =========================================================
+===================  ================================================================
 Memory               Word
-===================  =========================================================
+===================  ================================================================
 Calibration k (0-2)  A for basis k, bin b in [16b+15:16b]
 Calibration 3        O for bin b in [16b+15:16b]
 Tile bank, filled    L and W of each bin (section 3)
-Tile bank, solved    black pixels: estimate x0, x1, x2 in [20:0], [41:21], [62:42], rest 0
+Tile bank, solved    x0, x1, x2 of a black pixel in [20:0], [41:21], [62:42], rest 0
 Normal system A      K00, K01, K02, K11, K12, K22 in 21-bit fields from bit 0
 Normal system B      c0, c1, c2 in [20:0], [41:21], [62:42], bit 63 zero
-Estimates            red pixels: x0, x1, x2 as normal system B
-===================  =========================================================
+Estimates            x0, x1, x2 of a red pixel, as normal system B
+===================  ================================================================
 
 Basis 0 is water, basis 1 calcium and basis 2 the K-edge material.
 

@@ -10,18 +10,17 @@ Vellum-MDE Design Review
 ========
 
 The specification, with its floorplan and clocking, was reviewed before any
-design work by reviewers who had no part in it and who read only the
-requirements and the specification. They worked concrete cases through it,
-recomputed its budgets and reported only the faults that they could show,
-each with its failing case. The specification was changed for each finding.
-A second review of the revised specification found five more cases, which
-were fixed in the same way. Later changes to the architecture get the same
-review.
+design work, independently of its writing and with only the statement of
+work and the specification as input. The review worked concrete cases
+through it, recomputed its budgets and reported only the faults that it
+could show, each with its failing case. The specification was changed for
+each finding. A second review of the revised specification found five more
+cases, which were fixed in the same way. Later changes to the architecture
+get the same review.
 
-The tables give each finding with its severity, its fix and the testbench
-run, script or sign-off run that covers it. Runs of the testbench are named
-by their arguments (``test=workload``). Their results are kept in the run
-records.
+Each finding is listed with its severity, its fix and the testbench run,
+script or sign-off run that covers it. Testbench runs are named by their
+arguments (``test=workload``), and their results are kept in the Run Records.
 
 2 Findings on the Specification
 ===============================

@@ -1,6 +1,6 @@
-.. ============================================================================
-.. floorplan.rst          Floorplan and clocking of Vellum-MDE
-.. ============================================================================
+.. ===========================================================================
+.. floorplan.rst  Floorplan and clocking of Vellum-MDE
+.. ===========================================================================
 
 ====================
 Vellum-MDE Floorplan
@@ -15,18 +15,17 @@ hardened slice ``mde_slice`` is placed four times. Each slice is flush with
 two block edges, faces the spine with its spine edge and the channel with its
 channel edge, and keeps its SRAM row along the outer block edge.
 
-The placements are listed in the following table. Coordinates are the lower
-left corner of the slice outline in the block, in um.
+The placements are listed in the following table. Each location is the lower
+left corner of the slice outline in the block.
 
-========== ============ ============= ===========
-Instance   Orientation  Location      Quadrant
-========== ============ ============= ===========
-u_slice_nw R0           (0, 206.56)   north-west
-u_slice_ne MY           (262.896,     north-east
-                        206.56)
-u_slice_sw MX           (0, 0)        south-west
-u_slice_se R180         (262.896, 0)  south-east
-========== ============ ============= ===========
+==========  ===========  =================  ==========
+Instance    Orientation  Location (um)      Quadrant
+==========  ===========  =================  ==========
+u_slice_nw  R0           (0, 206.56)        north-west
+u_slice_ne  MY           (262.896, 206.56)  north-east
+u_slice_sw  MX           (0, 0)             south-west
+u_slice_se  R180         (262.896, 0)       south-east
+==========  ===========  =================  ==========
 
 No placement turns a slice or an SRAM by 90 degrees. A turned SRAM would run
 its M4 supply bars along the M5 straps, which could then not reach them.
@@ -67,21 +66,21 @@ the cells of the earlier, larger slice (Run Records, Slice Back End of the
 Frozen RTL, section 1). *A* = 11,980 um2 is therefore taken, which gives a
 core of 42,993 um2 and the outline below.
 
-================= ============== ==========================================
-Item              Value          Derivation
-================= ============== ==========================================
-Slice             220.848 x      H = (15 + (225 + 4.8 x 42,993)^0.5) / 2.4
-                  196.56 um      = 195.6, rounded up to 364 double rows of
-                                 0.54 um, W = 1.2 H - 15 = 220.872, rounded
-                                 down to 4,601 M5 pitches
-Slice core        220.806 x      rows start 0.54 um above the channel edge
-                  196.02 um      and end on the last whole site
-Channel           10 um          within the 12 um limit, and 0.016 um above
-                                 a multiple of 0.048 um (section 1.2)
-Block             483.744 x      height 2 x 196.56 + 10, width 1.2 times
-                  403.12 um      the height (195,007 um2)
-Spine             42.048 um      block width less two slices
-================= ============== ==========================================
+===========  ===================  ==========================================
+Item         Value                Derivation
+===========  ===================  ==========================================
+Slice        220.848 x 196.56 um  H = (15 + (225 + 4.8 x 42,993)^0.5) / 2.4
+                                  = 195.6, rounded up to 364 double rows of
+                                  0.54 um, W = 1.2 H - 15 = 220.872, rounded
+                                  down to 4,601 M5 pitches
+Slice core   220.806 x 196.02 um  rows start 0.54 um above the channel edge
+                                  and end on the last whole site
+Channel      10 um                within the 12 um limit, and 0.016 um above
+                                  a multiple of 0.048 um (section 1.2)
+Block        483.744 x 403.12 um  height 2 x 196.56 + 10, width 1.2 times
+                                  the height (195,007 um2)
+Spine        42.048 um            block width less two slices
+===========  ===================  ==========================================
 
 The outline was fixed at RTL freeze from the scan-inserted, placed cell area
 plus the expected clock tree and hold buffers. The final routed slice of the
@@ -686,9 +685,9 @@ from the slice after its global route, so that the block can start while
 the slice routes. Its final stage and checks read the views of the routed
 slice, written from its final database and extracted parasitics, and the
 block's delay chains are first trimmed by threshold voltage to the final
-views' mean latency. The abstract
-(write_abstract_lef) is the same at both stages, because it blocks M1 to M5
-and the implant layers over the whole slice and M6 over the SRAM row. The
-Liberty of each corner is written in a separate session. Block figures
-that rest on the early views are estimates. A stage reruns when the content
-of its scripts or sources changes, not their dates.
+views' mean latency. The abstract (write_abstract_lef) is the same at both
+stages, because it blocks M1 to M5 and the implant layers over the whole
+slice and M6 over the SRAM row. The Liberty of each corner is written in a
+separate session. Block figures that rest on the early views are estimates.
+A stage reruns when the content of its scripts or sources changes, not their
+dates.

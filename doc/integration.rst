@@ -169,7 +169,7 @@ records. ``scan_out`` is low in the RTL, before insertion.
 7 Power
 =======
 
-7.1 Supply and IR drop
+7.1 Supply and IR Drop
 ----------------------
 
 The block has one VDD and one VSS rail. Its top grid is an M8 and M9 mesh, fed
@@ -222,7 +222,7 @@ Block      0.53%       0.50%       2.0%
 Sum        1.45%       1.69%       3.0%
 =========  ==========  ==========  ==========
 
-7.2 SRAM power
+7.2 SRAM Power
 --------------
 
 The IR-drop analysis takes each SRAM at the figures below, which give about

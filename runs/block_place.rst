@@ -12,7 +12,7 @@ Block Placement on Slices
 The block was placed on the abstract and the slow-corner Liberty of the
 placed slice (four instances at R0, MY, MX and R180), with scan flops, clock
 gates, 5% OCV and 25 ps setup uncertainty, and ideal clocks. Global placement
-diverged and fell back to an earlier iteration:
+diverged and fell back to an earlier iteration, as the log shows.
 
 .. code-block:: text
 
@@ -34,7 +34,8 @@ wide and only 29% full, but took 23 um of the 42 um spine at the rows of the
 slice pins, so the distribution logic and the map former were squeezed into
 9.4 um columns and out into the channel.
 
-Three families of paths failed on their own logic:
+Three families of paths failed on their own logic, as the following table
+shows.
 
 =========================================================  =====================================================
 Path                                                       Cause
@@ -62,8 +63,8 @@ registered offset row takes back the bias, so no product row carries
 sign-extension bits. The detector port's raw select is taken from the
 captured beat alone, and its capture registers load unless they hold a first
 beat that waits for its frame, so neither ``tvalid`` nor the ready register
-reaches an enable. Latency at every port is unchanged, and the bench passes
-(``frame_cycles`` 8034).
+reaches an enable. Latency at every port is unchanged, and the testbench
+passes (``frame_cycles`` 8034).
 
 4 Result
 ========
@@ -87,7 +88,7 @@ SLVT cells                        212                    6
 
 The remaining endpoint is ``m_axis_map_tready`` into the map former's output
 word, where the input buffer drives 29 fF of unbuffered wire. Most misses at
-global route are archive port wires: the BUFx2 port buffers in the fences
+global route are on archive port wires. The BUFx2 port buffers in the fences
 drive about 240 um of M6 to the edge pins, with 920 ps slew, and the block's
 global-route stage has no repair yet. The ``scan_en`` net reaches 4,287 pins
 unbuffered, because port buffering skips inputs under case analysis.

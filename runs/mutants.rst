@@ -1,22 +1,24 @@
 .. ===========================================================================
-.. mutants.rst  Mutant runs of the top-level bench
+.. mutants.rst  Mutant runs of the top-level testbench
 .. ===========================================================================
 
-=============
+===========
 Mutant Runs
-=============
+===========
 
 1 Runs
 ======
 
-``signoff run signoff/vellum_mde.toml --only mutants`` with ``-j 3`` or
+The block's mutants were run with
+``signoff run signoff/vellum_mde.toml --only mutants``, with ``-j 3`` or
 ``-j 4`` and the default draw, on the whole RTL with ``SOLVER_MULTIPLIERS`` =
-6. The table below gives the runs that decided something. The third and
-fourth differ in the bench and in the map former, whose partial-product rows
-were rewritten between them, so the draw in that module changed.
+6. The following table gives the runs that decided something. The third and
+fourth differ in the testbench and in the map former, whose partial-product
+rows were rewritten between them, and the draw in that module changed with
+it.
 
 ==============================  ==================  ==================  ==========
-Bench                           All modules (30)    Control logic (20)  Verdict
+Testbench                       All modules (30)    Control logic (20)  Verdict
 ==============================  ==================  ==================  ==========
 Eleven runs                     25 caught (83.3%)   17 caught           FAIL
 Twelve runs                     26 caught (86.7%)   16 caught (80%)     PASS
@@ -45,10 +47,10 @@ coverage of both levels, against 330 s for the target without coverage.
 
 The rows "Commit 8491601" and "Three reset pairs" were run with ``-j 2``, the
 first from a clean export of commit 8491601 and the second from the same RTL
-with the three reset pairs of ``both_resets`` (section 2). Both drew the same 50 mutants and gave each the
-same verdict, in 502 s and 586 s on a loaded machine. The first run printed
-the lines below, with the two items of its report between them, and the
-second differed only in its time.
+with the three reset pairs of ``both_resets`` (section 2). Both drew the
+same 50 mutants and gave each the same verdict, in 502 s and 586 s on a
+loaded machine. The first run printed the lines below, with the two items of
+its report between them, and the second differed only in its time.
 
 ::
 
@@ -58,7 +60,7 @@ second differed only in its time.
   note: survivor 92 (control): rtl/slice/mde_build.v:785: u_slice_ne.u_build.g_sum[0].valid_high stuck at 1 as the condition of 'accumulator[35:18] <= next[35:18];', in the logic of u_slice_ne.u_build.g_sum[0].accumulator
   note: survivor 101 (control): rtl/slice/mde_slice.v:295: u_slice_sw.border_write stuck at 1
 
-The last row was run with ``-j 2`` on the bench with the power-of-two
+The last row was run with ``-j 2`` on the testbench with the power-of-two
 gradient pixels of section 2. A repeat of the row before it on commit 547cda3
 and this run drew the same 50 mutants and gave each the same verdict, in
 547 s and 428 s. The last run printed the lines below, and section 3 lists
@@ -77,11 +79,11 @@ its survivors.
   note: survivor 101 (control): rtl/slice/mde_slice.v:295: u_slice_sw.border_write stuck at 1
 
 ``signoff run signoff/mde_slice.toml --only mutants -j 4`` draws from the
-slice's modules alone and runs the same bench, with each mutant in all four
-slices. Its runs are given in the table below.
+slice's modules alone and runs the same testbench, with each mutant in all
+four slices. Its runs are given in the following table.
 
 ==============================  ==================  ==================  ==========
-Bench                           All modules (30)    Control logic (20)  Verdict
+Testbench                       All modules (30)    Control logic (20)  Verdict
 ==============================  ==================  ==================  ==========
 Window reads of memories 0, 3   25 caught (83.3%)   15 caught (75%)     FAIL
 Window reads of all four        26 caught (86.7%)   15 caught (75%)     PASS
@@ -124,8 +126,8 @@ The first run left five survivors in the draw over all modules, one of them
 ``scan_mode ? port_rst_n : synchronized``. No run drove ``scan_mode``, so the
 test-mode path of both reset stages went untested. The run ``scan_reset``
 asserts both resets in ``scan_mode`` and fails when either reset does not
-reach the ports' ready signals within four edges. With the mutant patched in
-by hand it failed with 16 errors, the first
+reach the ports' ready signals within four edges. With the mutant edited
+into a copy of the RTL it failed with 16 errors, the first
 ``s_axis_det_tready high four clk edges into a core reset in scan_mode``.
 
 The second run left ``phase == PHASE_BUILD`` with its constant changed to the
@@ -158,7 +160,7 @@ passes without it. The run grows from 39 to 41 us.
 The hold of ``arc_out_data`` is checked in every cycle of every run, but only
 ``archive`` changes ``arc_in_data`` while ``arc_in_valid`` is low, so only that
 run sees a stage that loads out of turn. The ungated first stage was also
-checked by hand in copies of the RTL. With the gate enable of every gated
+checked on edited copies of the RTL. With the gate enable of every gated
 stage tied high, ``archive`` fails with 247 errors, the first
 ``arc_out_data ... while idle, expected the last word ... held``. With the
 enable tied high in one stage alone (``u_arc_lo_stage2``, ``u_arc_hi_stage2``
@@ -175,8 +177,8 @@ another set (LAMBDA 0x0C00, VNC_WATER 0x3000, VNC_CALCIUM 0xE800,
 KEDGE_THRESHOLD 0x0200), and the frame solved after it must use the default
 configuration. The second reset of a ring-first pair was released eight
 periods after its eighth edge, which can coincide with its sixteenth edge,
-and it is now released 16 ``clk`` periods after it falls. To see the new
-pair fail, the ring station was patched by hand in a copy of the RTL so that
+and it is now released 16 ``clk`` periods after it falls. To show that the
+new pair can fail, the ring station was edited in a copy of the RTL so that
 a ring reset no longer loads the defaults into the committed set
 (``u_committed_gate`` enabled by ``write_commit`` alone). ``both_resets``
 then failed with 45 errors, the first
@@ -196,8 +198,8 @@ slice, at local row 11 and column 6, with 3000 counts in every bin (weight
 12), air-scan offsets 2048 above the log values and K-edge sensitivities of
 -4096, so its gradient sums are 6,492,160, 0 and exactly -2^26. With the
 mutant the leading one falls below bit 23, the gradient is not scaled, and
-its K-edge entry saturates. The mutant was patched by hand into a copy of the
-RTL (a copy of ``add_fast`` with the propagate bit cleared, called for
+its K-edge entry saturates. The mutant was edited into a copy of the RTL (a
+copy of ``add_fast`` with the propagate bit cleared, called for
 ``negation2`` alone), and ``malformed_edge`` failed with
 ``BENCH FAIL: 289 errors in test=malformed_edge``, the first error being
 ``map word: expected 000077ff0d9fa5e5 (vnc 1fa5e5 kedge 1ff86c ...), seen
@@ -255,7 +257,7 @@ Slice,         108   ``mde_slice_station.v``: ``payload == 1``     Equivalent in
 control              stuck at 1 in ``read_back``
 =============  ====  ============================================  ============================================
 
-No proof rests on a bench run. The capture read condition of
+No proof rests on a testbench run. The capture read condition of
 ``mde_sweep_window.v``, a survivor of earlier draws, is no longer drawn.
 
 4 Equivalent Survivors
@@ -272,9 +274,9 @@ survivors 92 and 101.
 
 The mutant holds ``valid_high`` at 1 as the enable of
 ``accumulator[35:18] <= next[35:18]`` in ``g_sum[0]`` of ``mde_build.v``
-(lines 784 and 785, given by the tool as line 785), so the high half of that accumulator loads in every cycle. It
-differs from the RTL only in cycles in which ``valid_high`` is 0. The steps
-are as follows.
+(lines 784 and 785, given by the tool as line 785), so the high half of that
+accumulator loads in every cycle. It differs from the RTL only in cycles in
+which ``valid_high`` is 0. The steps are as follows.
 
 1. ``addend`` (line 757), ``valid_low`` and ``first_low`` (lines 763 and
    764) and ``valid_high`` and ``first_high`` (lines 769 and 770) load at
@@ -370,12 +372,12 @@ below. I(u) is the cycle in which update u of a frame's sweeps is issued
 
 With ``scan_mode`` high every shadow gate is open, so every entry loads the
 facing register in every cycle in both designs, and the specification gives
-no result for a frame solved in that state. In a copy of the bench that
+no result for a frame solved in that state. In a copy of the testbench that
 raised ``scan_mode`` after the planes of the workload run, all 4,096 words of
 the four frames differed from the model, with and without the mutant, and the
 mutant's words equalled the RTL's in every one. That is one case and not a
 proof, so the mutant is shown equivalent in functional mode only, where no
-bench run can catch it.
+testbench run can catch it.
 
 4.3 Block survivor 4
 --------------------
@@ -412,7 +414,7 @@ cofactor C02 in ``u_slice_ne`` at 1 (``mde_build_hold.v``, line 34, in
    before the product's slot (``copy_index``, ``held``).
 3. At M = 6 (PERIOD 19) the cofactor products 4 and 5 arrive at offset 32, so
    the hold loads in cycle 33. Product 14 sits at offset 35 and reads copy
-   0, and product 21 at offset 65 and reads copy 1. The plan gives copies 0
+   0, and product 21 at offset 65 and reads copy 1. ``plan`` gives copies 0
    and 1 at M = 5 and 7 as well, and copies 0 and 2 at M = 8.
 4. No operand select therefore names copy 2 for M from 5 to 7, and the
    mutated bit drives nothing.
@@ -434,7 +436,7 @@ is true exactly when bit 3 is 0, so it does not depend on bit 1, and
 
 The mutant holds the SE pin of the clock gate cell of spine shadow entry 0 in
 ``u_slice_se`` (``mde_border.v`` through ``mde_clock_gate.v``, line 12) at
-0. In the RTL that pin is the block's ``scan_en`` port. The kit's cell opens
+0. In the RTL that pin is the block's ``scan_en`` port. The PDK's cell opens
 its latch for ``ENA`` or ``SE`` while ``CLK`` is low, so with ``scan_en`` at 0
 both designs give the same gated clock in every cycle. ``scan_en`` is 0 in
 functional mode, and the sign-off configuration holds it at 0 as an inserted
@@ -579,8 +581,8 @@ steps are as follows.
 3. The mutant skips the load at the end of offset 5 only, so from offset 7 to
    offset PERIOD + 2 it holds the RTL's value.
 4. Bin 1's field is read only when ``hit[1]`` of a sum selects it (lines 741
-   to 748), at the offsets of bin 1's data terms plus ``MULT_LATENCY``. The
-   plan puts them at offsets 7 to 9 for M = 6 (PERIOD 19), 11 and 12 for
+   to 748), at the offsets of bin 1's data terms plus ``MULT_LATENCY``.
+   ``plan`` puts them at offsets 7 to 9 for M = 6 (PERIOD 19), 11 and 12 for
    M = 5, and 7 and 8 for M = 7 and 8. All lie inside the range of step 3.
 
 The result holds in functional mode for every M from 5 to 8. With

@@ -2,26 +2,28 @@
 .. slice_area.rst  Slice cell count after the timing fix
 .. ===========================================================================
 
-==================
+================
 Slice Cell Count
-==================
+================
 
 1 Problem
 =========
 
 The timing fix of the build unit (registered phase copies and Kogge-Stone
-adders, see slice_place.rst) took the synthesized slice from 76,308 to about
-96,000 cells. The sign-off's size check allows 1.5 times the planned 52,000
-cells of the slice level, 78,000 cells, so the slice would fail it.
+adders, Run Records, First Placement of the Slice, sections 3 and 5) took the
+synthesized slice from 76,308 to about 96,000 cells. The sign-off's size
+check allows 1.5 times the planned 52,000 cells of the slice level, 78,000
+cells, so the slice would fail it.
 
 2 Where the Cells Were
 ======================
 
 The flow's synthesis maps every cone for the shortest delay, so the deepest
 cone of a unit sets the size of the rest of it, and every ASAP7 flip-flop has
-only an inverted output. The table gives the cells of each unit in a flat
-synthesis, with logic inside ``mde_slice`` counted with the register that it
-feeds, before and after the changes of section 3 (flops in parentheses).
+only an inverted output. The following table gives the cells of each unit
+in a flat synthesis, with logic inside ``mde_slice`` counted with the
+register that it feeds, before and after the changes of section 3 (flops in
+parentheses).
 
 ==============================================  ==================  ==================
 Unit                                            Before              After
@@ -40,8 +42,8 @@ Glue                                            462                 553
 ==============================================  ==================  ==================
 
 The 96,581 cells before are the synthesis of commit c5802a4 in the same
-flow; the figure of 96,064 in slice_place.rst came from an earlier build of
-that RTL.
+flow. The figure of 96,064 in First Placement of the Slice, section 5, came
+from an earlier build of that RTL.
 
 3 Changes
 =========
@@ -66,8 +68,8 @@ start pulses.
 4 Result
 ========
 
-The table compares the synthesized and placed slice before and after, both at
-SS on the 228 x 202.5 um outline.
+The following table compares the synthesized and placed slice before and
+after, both at SS on the 228 x 202.5 um outline.
 
 ========================  =====================  =====================
 Item                      Commit c5802a4         Commit 5504eb2
@@ -81,11 +83,12 @@ Worst setup slack         -23.8 ps               -1.4 ps
 Total negative slack      -63.3 ps               -1.4 ps
 ========================  =====================  =====================
 
-Two placements on the way failed the placement target: -62.4 ps, with the
-build start's fan-out reaching the calibration SRAM addresses through the
-window grant, and -54.4 ps, with one write-data select shared by six SRAMs.
-Both were fixed before the final candidate. The bench passes with
-``frame_cycles`` 8034, and mutants pass (26 of 30, 17 of 20).
+Two intermediate placements failed the placement target. One reached
+-62.4 ps, with the build start's fan-out reaching the calibration SRAM
+addresses through the window grant, and the other -54.4 ps, with one
+write-data select shared by six SRAMs. Both were fixed before the final
+candidate. The testbench passes with ``frame_cycles`` 8034, and mutants pass
+(26 of 30, 17 of 20).
 
 5 Not Checked
 =============
@@ -93,6 +96,6 @@ Both were fixed before the final candidate. The bench passes with
 Cell counts move by about 2,000 between logically equal forms of the RTL, so
 the margin under 78,000 is about 4,000. The sweep path for five, seven and
 eight lanes was not simulated. The diagonal entries rest on an arithmetic
-argument and the bench, not on a proof. The clock tree and routing of this
-RTL have not been run, and the outline has not been resized for its smaller
-area (49% at placement against the 54% target).
+argument and the testbench, not on a proof. The clock tree and routing of
+this RTL have not been run, and the outline has not been resized for its
+smaller area (49% at placement against the 54% target).

@@ -2,25 +2,26 @@
 .. slice_place.rst  First placement of the whole slice
 .. ===========================================================================
 
-=============================
+============================
 First Placement of the Slice
-=============================
+============================
 
 1 Run
 =====
 
-``make slice-place`` on the complete slice RTL with ``SOLVER_MULTIPLIERS`` = 6,
-at the slow corner (WC Liberty, LVT and RVT), with scan flops swapped and
-stitched, 25 ps uncertainty and 5% derates, ideal clocks and placement
-parasitics. The outline was first drawn for the planned 171 x 155 um and was
-changed for this run to 218 x 194.4 um, sized from the synthesized area
-(20,888 um2 with SRAMs) plus 20% for scan, tree and repair at 54%, in the
-proportions that give a block of 1.2:1 with a 42 um spine and a 10 um channel.
+The slice was placed with ``make slice-place`` on the complete slice RTL,
+with ``SOLVER_MULTIPLIERS`` = 6, at the slow corner (WC Liberty, LVT and RVT),
+with scan flops swapped and stitched, 25 ps uncertainty and 5% derates, ideal
+clocks and placement parasitics. The outline was first drawn for the planned
+171 x 155 um and was changed for this run to 218 x 194.4 um, sized from the
+synthesized area (20,888 um2 with SRAMs) plus 20% for scan, tree and repair
+at 54%, in the proportions that give a block of 1.2:1 with a 42 um spine and
+a 10 um channel.
 
 2 Results
 =========
 
-The figures below are the tool's own lines from the run.
+The following table gives the figures from the tool's own lines of the run.
 
 =====================================  ==============================
 Item                                   Figure
@@ -37,7 +38,7 @@ Setup violations before repair         4,951 endpoints
 
 The 60 worst endpoints lie in the build unit, 44 of them on its H and g
 accumulators (``u_build.sum``) and five on its rounding register
-(``u_build.round_biased``). The worst path, shortened:
+(``u_build.round_biased``). The worst path is shown below, shortened.
 
 .. code-block:: text
 
@@ -59,12 +60,12 @@ which repair removed.
 The build unit selects a schedule slot's operands and adds in the same cycle.
 The select is driven by one-hot phase flops through a buffer tree, and the
 following adders (the 52-bit rounding add and the H/g accumulators with their
-bin shift) take the rest of the period and more. The fix is in the RTL:
-register the selected operands and the shifted addends one cycle ahead of the
-adders, and split the widest adds, with the schedule's post-processing
-latencies moved to match in ``mde_build`` and ``model/schedule_sim.py``.
-That change has not yet been placed; the slice stays listed in
-``signoff/pending``.
+bin shift) take the rest of the period and more. The fix is in the RTL. The
+selected operands and the shifted addends are registered one cycle ahead of
+the adders, and the widest adds are split, with the schedule's
+post-processing latencies moved to match in ``mde_build`` and
+``model/schedule_sim.py``. That change has not yet been placed, and the slice
+stays listed in ``signoff/pending``.
 
 4 First Global Route
 ====================
@@ -72,7 +73,7 @@ That change has not yet been placed; the slice stays listed in
 ``make slice-groute`` on a second placement of the same outline (worst slack
 -307.6 ps, after a resynthesis that took in small wrapper edits) routed M2 to
 M6 with a 0.25 adjustment. The first pass left overflow, and the router
-started its extra iterations:
+started its extra iterations.
 
 .. code-block:: text
 
@@ -82,17 +83,18 @@ started its extra iterations:
 The run was stopped after 24 of 50 extra iterations (about 20 minutes),
 because it was not converging. Average use was 25 to 32% a layer, so the
 overflow is local. It is most likely at the mouths of the SRAM pin gaps,
-which is the escape that the plan's first finding puts on M6. The congestion
-map of this run was not written, and the SRAM pin escape is not proved on
-the real slice. The next run needs the overflow report
-(``5_1_overflow.rpt``) and the congestion picture before any change.
+which is the escape that the first finding of Vellum-MDE Design Review puts
+on M6. The congestion map of this run was not written, and the SRAM pin
+escape is not proved on the real slice. The next run needs the overflow
+report (``5_1_overflow.rpt``) and the congestion picture before any change.
 
 5 Second Placement
 ==================
 
 The build unit was changed as section 3 describes, and the slice was
 synthesized and placed again, on an outline of 228 x 202.5 um (46,044 um2 of
-core, 50.1% effective utilization at the floorplan).
+core, 50.1% effective utilization at the floorplan). The following table
+compares the two placements.
 
 ========================  =====================  =====================
 Item                      First placement        Second placement
@@ -117,7 +119,7 @@ equal registers otherwise.
 ``.ci/run`` on a clean clone placed the slice with soft blockages under the
 SRAM pin-gap mouths and a placement density of 0.55. With LVT, RVT and SLVT
 allowed it reached -18.5 ps (TNS -18.5 ps), and the floorplan check failed
-it:
+it.
 
 .. code-block:: text
 
@@ -140,7 +142,7 @@ falls with the layer pitch (M2 0.25, M3 0.20, M4 and M5 0.15, M6 0.10) in
 place of a flat 0.25.
 
 The global route of the placed slice then ended without overflow after 11
-extra iterations, with M6 at 7.5% use:
+extra iterations, with M6 at 7.5% use.
 
 .. code-block:: text
 
@@ -158,7 +160,7 @@ heat map of this run was not saved, because the picture was taken without the
 router's data loaded.
 
 A clean clone of commit c5802a4 then ran ``make ci`` in 26 minutes. The slice
-placement gave:
+placement gave the figures in the following table.
 
 ========================  =====================
 Item                      Commit c5802a4

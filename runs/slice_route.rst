@@ -2,9 +2,9 @@
 .. slice_route.rst  Slice clock tree and global route
 .. ===========================================================================
 
-===================================
+=================================
 Slice Clock Tree and Global Route
-===================================
+=================================
 
 1 Clock Tree
 ============
@@ -31,7 +31,8 @@ read again on the built tree.
 The early branch did not reach its aim. The tree taps near the SRAM row
 arrive at 241 to 267 ps, and the branch from a tap to the SRAM pin took 72 to
 130 ps, so seven of the nine SRAMs are clocked 30 to 65 ps after their
-target, only the estimates memory ahead of it:
+target and only the estimates memory ahead of it. Three of the reported
+arrivals follow.
 
 .. code-block:: text
 
@@ -52,7 +53,7 @@ slack fell to -424.0 ps, again in the slice station's memory-window read
 (``u_station/u_window.result_data``), whose multiplexer gathers SRAM data
 from across the slice into one register near the east edge. Repair on the
 routed parasitics (design rules, then setup with 5 ps margin, then hold),
-each followed by incremental global routing, gave:
+each followed by incremental global routing, gave the lines below.
 
 .. code-block:: text
 
@@ -61,16 +62,19 @@ each followed by incremental global routing, gave:
    Design area 25486 um^2 55% utilization.
 
 The congestion heat map of the same global route (``make slice-congestion``,
-reduced to 600 pixels) is ``slice_groute_congestion.png``. The SRAMs show as
-full because they block M1 to M4. The pin gaps fill from their mouths, and
-the densest part of the logic band lies west of its centre, where 11% of the
-band's bins are at 90% use or more and none is over capacity.
+reduced to 600 pixels) is shown below. The SRAMs show as full because they
+block M1 to M4. The pin gaps fill from their mouths, and the densest part of
+the logic band lies west of its centre, where 11% of the band's bins are at
+90% use or more and none is over capacity.
+
+.. image:: slice_groute_congestion.png
+   :alt: Congestion heat map of the slice global route
 
 3 Figures
 =========
 
-The table sums up the stages at the slow corner (setup) and at both corners
-(hold).
+The following table sums up the stages at the slow corner (setup) and at
+both corners (hold).
 
 =====================  ================  ================  ================
 Item                   Placement         Clock tree        Global route
@@ -87,13 +91,22 @@ Overflow               -                 -                 0
 ================
 
 Detailed routing of this global route started on 8 threads beside the
-block's router, with the machine at a load of 15 to 22. Pin access and track
-assignment took about 16 minutes, the first iteration 51 minutes (41,858
-violations, 1,018,947 um of wire, 1,273,567 vias) and the second 33 minutes
-(12,818 violations). The run ended 40% into the third iteration, at 12,341
-violations and 17.7 GB, without an error line in its log, and was not
-started again, because the slice RTL had meanwhile been reworked for area
-(slice_area.rst) and the next pass starts from that RTL.
+block's router, with the machine at a load of 15 to 22. Its steps are listed
+in the following table.
+
+===============================  ============  ==========  ==================================
+Step                             Time          Violations  Other figures
+===============================  ============  ==========  ==================================
+Pin access and track assignment  about 16 min  -           -
+Iteration 1                      51 min        41,858      1,018,947 um of wire, 1,273,567 vias
+Iteration 2                      33 min        12,818      -
+Iteration 3, 40% done            -             12,341      17.7 GB
+===============================  ============  ==========  ==================================
+
+The run ended 40% into the third iteration without an error line in its log.
+It was not started again, because the slice RTL had meanwhile been reworked
+for area (Run Records, Slice Cell Count) and the next pass starts from that
+RTL.
 
 5 Not Run
 =========
