@@ -292,17 +292,14 @@ again. Writes through the memory window do not change CAL_VALID.
 ---------
 
 A change of ``rst_n`` reaches the port logic at the third ``clk`` edge that
-samples it, through the synchronizer and its register. Because ``tready`` is a
-register of that logic, it goes low at the fourth edge that samples ``rst_n``
-low and rises at the fourth edge that samples it high. A beat offered in the
-cycle between the third and the fourth edge is still taken and is lost. This
-breaks the rule that no port accepts a transfer while the logic behind it is
-in reset (Vellum-MDE Specification, section 4.2). The testbench run
-``reset_handshake`` shows it, and it is a listed miss of the frozen RTL. After
-the reset the port discards beats until one with ``tuser[0]`` = 1. The rest of
-a frame that the source sends after the reset is therefore dropped and does
-not shift into the next frame's pixels. A ring reset has no effect on the
-port.
+samples it, through the synchronizer and its register. ``tready`` is the
+port's ready register gated with that reset register. It goes low at the
+third edge that samples ``rst_n`` low and rises at the fourth edge that
+samples it high. No beat is taken at the fourth edge, at which the port logic
+clears (Vellum-MDE Specification, section 4.2). After the reset the port
+discards beats until one with ``tuser[0]`` = 1. The rest of a frame that the
+source sends after the reset is therefore dropped and does not shift into the
+next frame's pixels. A ring reset has no effect on the port.
 
 5 Map Stream
 ============
@@ -341,14 +338,14 @@ the engine as given in Vellum-MDE Specification, section 7.
 5.3 Reset
 ---------
 
-``tvalid`` goes low at the fourth ``clk`` edge that samples ``rst_n`` low,
+``tvalid`` goes low at the third ``clk`` edge that samples ``rst_n`` low,
 as ``tready`` of the detector stream does, and stays low until the first word
-of a frame solved after the reset. A word that is held on the port in the
-cycle before that edge can still be taken, which breaks the same rule as
-the detector stream does (section 4.7). A core reset in the middle of a
-drain ends that frame short, without ``tlast``, and the receiver realigns on
-the next ``tuser``. The frame number restarts at 0, and the words queued in
-the map former are lost. A ring reset has no effect on the port.
+of a frame solved after the reset. A word that is held on the port is not
+taken at the fourth edge, at which the map former clears, and is lost with
+the words queued in the map former. A core reset in the middle of a drain
+ends that frame short, without ``tlast``, and the receiver realigns on the
+next ``tuser``. The frame number restarts at 0. A ring reset has no effect on
+the port.
 
 6 Archive Bus
 =============
@@ -456,12 +453,12 @@ edge that samples it and the slice stations one edge later.
 ``ring_in_ready`` is low from the third edge that samples ``ring_rst_n`` low
 until the third that samples it high, and no word is taken at the port while
 the top station is in reset. ``ring_out_valid`` comes from the last slice
-station and goes low at the fifth edge, and a word on ``ring_out`` can still
-be taken until then, which breaks the same rule (section 4.7). Words inside the stations are lost, and no response is
-sent for them. A window command that was crossing may or may not have taken
-effect. The registers of all five stations return to their reset values. A
-core reset has no effect on the ring words, but window commands are then
-answered with error 2.
+station and goes low at the fourth edge, so no word leaves ``ring_out`` at the
+fifth edge, at which that station clears. Words inside the stations are lost,
+and no response is sent for them. A window command that was crossing may or
+may not have taken effect. The registers of all five stations return to their
+reset values. A core reset has no effect on the ring words, but window
+commands are then answered with error 2.
 
 8 Top Station Registers
 =======================

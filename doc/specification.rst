@@ -109,8 +109,15 @@ bounded by a maximum delay and has no hold requirement.
 -----------------------
 
 Either reset can be asserted alone while the other domain runs. No port
-accepts a transfer while the logic behind it is in reset. The effect of each
-reset is listed in the table below.
+accepts a transfer while the logic behind it is in reset. To meet this,
+``s_axis_det_tready``, ``m_axis_map_tvalid``, both ring handshake outputs of
+each slice station and ``ring_in_ready`` of the top station are gated with the
+reset register that clears their logic. Each is low from the edge at which
+that register asserts, one edge before the logic clears, so no transfer
+completes at the clearing edge. The top station's ``ring_out_valid`` is not
+gated. A word that it sends at its clearing edge passes to the NW station,
+which clears one edge later and drops the word with the other words inside
+the stations. The effect of each reset is listed in the table below.
 
 =======================  ============================  ============================
 Item                     Core reset (rst_n) alone      Ring reset (ring_rst_n) alone

@@ -300,7 +300,9 @@ module mde_slice_station (
     end
   end
 
-  assign ring_out_valid = (state == STATE_SEND);
+  // Valid is gated like ready. Without the gate the last slice could pass a
+  // word to ring_out at the edge at which it first samples the ring reset.
+  assign ring_out_valid = ~ring_rst & (state == STATE_SEND);
   assign ring_out_first = (send_count == 2'd0);
   assign ring_out_data  = (send_count == 2'd0) ? header : (send_count == 2'd1) ? address : payload;
 

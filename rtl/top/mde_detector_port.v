@@ -9,7 +9,7 @@ module mde_detector_port (
   // Detector stream
   input      [127:0] s_axis_det_tdata,
   input              s_axis_det_tvalid,
-  output reg         s_axis_det_tready,
+  output             s_axis_det_tready,
   input              s_axis_det_tlast,
   input      [3:0]   s_axis_det_tuser,
 
@@ -53,9 +53,15 @@ module mde_detector_port (
   reg [2:0]   capture_kind;
   reg         capture_last;
 
+  reg  port_ready;
   wire accept;
   wire capture_take;
   wire ready_next;
+
+  // The pin is gated with rst_n. The ready register clears only at the edge
+  // at which this logic first samples the reset, and a beat taken at that
+  // edge would be lost.
+  assign s_axis_det_tready = port_ready & rst_n;
 
   assign accept     = s_axis_det_tvalid & s_axis_det_tready;
   assign ready_next = ~(accept & s_axis_det_tuser[0]) & ~(capture_valid & ~capture_take);
@@ -63,18 +69,17 @@ module mde_detector_port (
   // Ready drops after every first beat because the frame start may stall on a tile bank
   always @(posedge clk) begin
     if (!rst_n) begin
-      capture_valid     <= 1'b0;
-      s_axis_det_tready <= 1'b0;
+      capture_valid <= 1'b0;
+      port_ready    <= 1'b0;
     end else begin
-      capture_valid     <= accept | (capture_valid & ~capture_take);
-      s_axis_det_tready <= ready_next;
+      capture_valid <= accept | (capture_valid & ~capture_take);
+      port_ready    <= ready_next;
     end
   end
 
   // The beat registers load unless they hold a first beat that waits for its
-  // frame to start, when ready is low. The late tvalid and the ready register,
-  // which drives the pin, reach no enable. The registers matter only while
-  // capture_valid is high.
+  // frame to start, when ready is low. The late tvalid and the ready register
+  // reach no enable. The registers matter only while capture_valid is high.
   wire load_beat;
 
   assign load_beat = ~(capture_valid & capture_first);

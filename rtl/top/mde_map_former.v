@@ -28,7 +28,7 @@ module mde_map_former (
 
   // Map stream
   output     [63:0] m_axis_map_tdata,
-  output reg        m_axis_map_tvalid,
+  output            m_axis_map_tvalid,
   input             m_axis_map_tready,
   output reg        m_axis_map_tlast,
   output reg        m_axis_map_tuser,
@@ -395,27 +395,33 @@ module mde_map_former (
 
   reg [9:0]  send_index;
   reg [9:0]  send_frame;
+  reg        word_valid;
   reg [9:0]  word_index;
   reg [9:0]  word_frame;
   reg [42:0] word_value;
 
+  // The pin is gated with rst_n. The valid register clears only at the edge
+  // at which this logic first samples the reset, and a word taken at that
+  // edge would be lost.
+  assign m_axis_map_tvalid = word_valid & rst_n;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_map_tvalid <= 1'b0;
-      m_axis_map_tuser  <= 1'b0;
-      m_axis_map_tlast  <= 1'b0;
-      send_index        <= 10'd0;
-      send_frame        <= 10'd0;
+      word_valid       <= 1'b0;
+      m_axis_map_tuser <= 1'b0;
+      m_axis_map_tlast <= 1'b0;
+      send_index       <= 10'd0;
+      send_frame       <= 10'd0;
     end else if (pop) begin
-      m_axis_map_tvalid <= 1'b1;
-      m_axis_map_tuser  <= (send_index == 10'd0);
-      m_axis_map_tlast  <= (send_index == 10'd1023);
-      send_index        <= send_index + 10'd1;
+      word_valid       <= 1'b1;
+      m_axis_map_tuser <= (send_index == 10'd0);
+      m_axis_map_tlast <= (send_index == 10'd1023);
+      send_index       <= send_index + 10'd1;
       if (send_index == 10'd1023) begin
         send_frame <= send_frame + 10'd1;
       end
     end else if (m_axis_map_tready) begin
-      m_axis_map_tvalid <= 1'b0;
+      word_valid <= 1'b0;
     end
   end
 
