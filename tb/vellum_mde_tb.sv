@@ -258,17 +258,23 @@ module vellum_mde_tb;
     if (ring_rst_n && ring_high_edges > 2) ring_low_edges = 0;
   end
 
-  // The top's logic samples its reset from the fourth edge that samples the
-  // port low to the third that samples it high, and the slices' logic one
-  // edge later at both ends. No transfer may complete at those edges. Only
-  // test=reset_handshake judges them, because other runs offer transfers
-  // there too and the RTL takes one (Vellum-MDE Testbench, section 11).
+  // Transfers in reset
 
-  bit judge_reset_transfers = 1'b0;
-  int core_fall_edges       = 0;
-  int core_rise_edges       = 0;
-  int ring_fall_edges       = 0;
-  int ring_rise_edges       = 0;
+  // The top's logic first samples a reset at the fourth edge that samples the
+  // port low, and samples the release at the fourth edge that samples it high.
+  // A slice's logic lags by one edge at both ends. In scan_mode the reset
+  // skips the synchronizer, so both windows open and close two edges sooner.
+
+  int core_fall_edges = 0;
+  int core_rise_edges = 0;
+  int ring_fall_edges = 0;
+  int ring_rise_edges = 0;
+
+  function automatic bit logic_in_reset(int fall_edges, int rise_edges, int slice_lag);
+    int first_edge;
+    first_edge = (scan_mode ? 2 : 4) + slice_lag;
+    return fall_edges >= first_edge && rise_edges < first_edge;
+  endfunction
 
   function automatic string reset_edge(string port, int fall_edges, int rise_edges);
     if (rise_edges == 0) return $sformatf("edge %0d that samples %s low", fall_edges, port);
@@ -284,7 +290,7 @@ module vellum_mde_tb;
       core_rise_edges++;
     end
     at = reset_edge("rst_n", core_fall_edges, core_rise_edges);
-    if (judge_reset_transfers && core_fall_edges >= 4 && core_rise_edges <= 3) begin
+    if (logic_in_reset(core_fall_edges, core_rise_edges, 0)) begin
       if (s_axis_det_tvalid && s_axis_det_tready)
         error({"s_axis_det beat taken at clk ", at, ", with the detector port logic in reset"});
       if (m_axis_map_tvalid && m_axis_map_tready)
@@ -302,9 +308,9 @@ module vellum_mde_tb;
       ring_rise_edges++;
     end
     at = reset_edge("ring_rst_n", ring_fall_edges, ring_rise_edges);
-    if (judge_reset_transfers && ring_fall_edges >= 4 && ring_rise_edges <= 3 && ring_in_valid && ring_in_ready)
+    if (logic_in_reset(ring_fall_edges, ring_rise_edges, 0) && ring_in_valid && ring_in_ready)
       error({"ring_in word taken at ring_clk ", at, ", with the top station in reset"});
-    if (judge_reset_transfers && ring_fall_edges >= 5 && ring_rise_edges <= 4 && ring_out_valid && ring_out_ready)
+    if (logic_in_reset(ring_fall_edges, ring_rise_edges, 1) && ring_out_valid && ring_out_ready)
       error({"ring_out word taken at ring_clk ", at, ", with the last slice station in reset"});
     if (ring_rise_edges == 4) ring_fall_edges = 0;
   end
@@ -2171,7 +2177,6 @@ module vellum_mde_tb;
       load_case("workload");
       power_up();
       apply_config(1);
-      judge_reset_transfers = 1'b1;
 
       // core reset in a drain held by the map receiver, stray beats offered
       send_planes();
