@@ -20,9 +20,9 @@ diverged and fell back to an earlier iteration, as the log shows.
    [WARNING GPL-0999] Revert to iter:  290 overflow: 0.247 HPWL: 166027005
    place: wns -104.8 ps, tns -4131.1 ps
 
-A third of the block's cells (5,379) were left over the slices and had to be
-pulled off to the slice edges, and legalization then moved cells by 3.5 um on
-average and up to 47.4 um, adding 20% of wire length. The global route of
+About a quarter of the block's cells (5,379 of 20,573) were left over the
+slices and had to be pulled off to the slice edges, and legalization then moved
+cells by 3.5 um on average and up to 47.4 um, adding 20% of wire length. The global route of
 that placement had no overflow but -586.9 ps without repair.
 
 2 Causes
