@@ -23,7 +23,7 @@ TOP_DESIGN   ?= designs/vellum_mde.json
 
 # The first Vt gives the flops and clock buffers. The clock gate wrapper names
 # ICGx1_ASAP7_75t_R, so RVT stays in the list. Synthesis maps to LVT and RVT
-# only: with SLVT there the placed slice took 29.0% SLVT cells, over the 28%
+# only. With SLVT there the placed slice took 29.0% SLVT cells, over the 28%
 # limit that scripts/check_floorplan.tcl holds. Timing repair after placement
 # may still swap cells on failing paths to SLVT.
 SYNTH_VT     ?= LVT RVT
@@ -477,7 +477,8 @@ flat-timing:
 	exit $$failed
 
 # Chain reports and netlists from each level's database, then a shift through
-# every chain of each netlist. Point the databases at the routed ones later.
+# every chain of each netlist. The placed databases are the default, and
+# make signoff passes the final ones.
 SCAN          ?= $(BUILD)/scan
 SCAN_SLICE_DB ?= $(SLICE)/3_3_place.odb
 SCAN_TOP_DB   ?= $(TOP)/3_3_place.odb
@@ -514,10 +515,10 @@ power-sources: $(TOP)/2_3_pdn.odb
 # a verdict other than SIGNOFF PASS fails make signoff at its end.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# The slice's sign-off runs beside the block's final stage and trims for
-# about ten minutes and alone for the rest of its hour, and the block's
-# beside the own checks for about half an hour of its drc. Each takes 10
-# jobs, so that the cores stay full for most of the run.
+# The slice's sign-off runs beside the block's final stage and trims for about
+# ten minutes and alone for the rest of its hour, and the block's beside the
+# project's own checks for about half an hour of its drc. Each takes 10 jobs,
+# so that the cores stay full for most of the run.
 SIGNOFF_JOBS ?= 10
 
 $(SIGNOFF_OUT)/mde_slice.verdict: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
@@ -538,10 +539,10 @@ $(SIGNOFF_OUT)/vellum_mde.verdict: $(TOP)/6_final.odb $(TOP)/6_final.gds $(SLICE
 # Both levels from their sources to GDS, the sign-off of each, then the
 # project's own checks on the final databases. The slice and the block run
 # side by side: the block is placed, clocked and routed on the slice's
-# global-route views while the slice routes, and takes the final views at
-# its final stage. The slice's sign-off and the hand-off views run while the
-# block finishes, and the own checks beside the block's sign-off. Every step
-# runs, and any failure fails the target.
+# global-route views while the slice routes, and takes the final views at its
+# final stage. The slice's sign-off and the hand-off views run while the block
+# finishes, and the project's own checks beside the block's sign-off. Every
+# step runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
 	failed=0; \

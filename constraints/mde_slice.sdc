@@ -48,14 +48,15 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fa
 # ------------------------------------------------------------------------------
 
 if {$mode eq "func"} {
-    # Functional mode: scan shift and test mode are off.
+    # Test mode and scan shift are off in the functional mode.
     set_case_analysis 0 [get_ports scan_mode]
-    # Functional mode: scan enable is low, so every flop captures its D input.
+    # Scan enable is low, so every flop captures its D input.
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Shift mode: test mode holds the clock gates open and takes the resets from the ports.
+    # Test mode holds the clock gates open and takes the resets from the
+    # ports.
     set_case_analysis 1 [get_ports scan_mode]
-    # Shift mode: scan enable is high, so every flop loads from its chain.
+    # Scan enable is high, so every flop loads from its chain.
     set_case_analysis 1 [get_ports scan_en]
 }
 

@@ -43,14 +43,15 @@ set_timing_derate -late  -net_delay  1.05
 # ------------------------------------------------------------------------------
 
 if {$mode eq "func"} {
-    # Functional mode: scan shift and test mode are off.
+    # Test mode and scan shift are off in the functional mode.
     set_case_analysis 0 [get_ports scan_mode]
-    # Functional mode: scan enable is low, so every flop captures its D input.
+    # Scan enable is low, so every flop captures its D input.
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Shift mode: test mode holds the clock gates open and takes the resets from the ports.
+    # Test mode holds the clock gates open and takes the resets from the
+    # ports.
     set_case_analysis 1 [get_ports scan_mode]
-    # Shift mode: scan enable is high, so every flop loads from its chain.
+    # Scan enable is high, so every flop loads from its chain.
     set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -107,7 +108,7 @@ set_output_delay {*}$outside -max 1600 $ring_out
 set_output_delay {*}$outside -min 0    $ring_out
 
 # ------------------------------------------------------------------------------
-# Scan chains (south edge; chains 4k+3 on ring_clk, the others on clk)
+# Scan chains (south edge, 4k+3 on ring_clk)
 # ------------------------------------------------------------------------------
 
 # In func mode the slice's budget leaves its chain output 450 ps outside the
@@ -165,8 +166,9 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous edge has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n is asynchronous and enters a two-stage synchronizer on ring_clk. Its
-# wire is bounded to one ring period, so an edge reaches the first stage within a cycle.
+# ring_rst_n is asynchronous and enters a two-stage synchronizer on ring_clk.
+# Its wire is bounded to one ring period, so an edge reaches the first stage
+# within a cycle.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # An asynchronous edge has no hold relation to ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -176,9 +178,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ------------------------------------------------------------------------------
 
 # Configuration and status cross between the ring station and the core only
-# through four-phase handshakes with two-stage synchronizers. Every crossing path
-# is bounded to one core period in both modes, so the held data settles before
-# the request is seen in either domain.
+# through four-phase handshakes with two-stage synchronizers. Every crossing
+# path is bounded to one core period in both modes, so the held data settles
+# before the request is seen in either domain.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound from the ring side into the core.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

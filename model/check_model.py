@@ -70,7 +70,8 @@ def check_solve(rng):
             continue
         used += 1
         worst_condition = max(worst_condition, condition)
-        # M' keeps 22 bits of the largest diagonal entry only, so the error grows with the condition
+        # M' keeps 22 bits of the largest diagonal entry only, so the error
+        # grows with the condition
         allowed = C_BOUND_LSB + C_BOUND_COND * condition * max(abs(solution)) * 4096
         for i in range(model.BASES):
             error = abs(trace.c[i] - solution[i] * 4096)

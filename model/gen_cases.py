@@ -18,7 +18,8 @@ DEFAULT_OUT = os.path.join(HERE, "..", "tests", "cases")
 # Detector physics
 # =============================================================================
 
-# air counts per bin and basis attenuation per unit (log2), K-edge between bins 2 and 3
+# Air counts per bin and basis attenuation per unit (log2), with the K-edge
+# between bins 2 and 3
 AIR     = (2400, 3900, 5100, 5600, 5200, 4300, 3100, 1900)
 WATER   = (0.200, 0.170, 0.155, 0.145, 0.138, 0.132, 0.127, 0.123)
 CALCIUM = (1.600, 0.950, 0.620, 0.440, 0.340, 0.280, 0.240, 0.210)

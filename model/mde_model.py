@@ -63,7 +63,7 @@ class Config:
 DEFAULT_CONFIG = Config()
 
 # =============================================================================
-# Integer helpers
+# Integer arithmetic
 # =============================================================================
 
 
@@ -490,7 +490,8 @@ class Engine:
         self.frame_number = 0
 
     def ring_reset(self):
-        # the core takes a full copy of the defaults once the ring side is out of reset
+        # the core takes a full copy of the defaults once the ring side is out
+        # of reset
         self.committed = DEFAULT_CONFIG
 
     def commit(self, config=None, **fields):

@@ -2,10 +2,6 @@
 # block_reference.tcl     Block constraints as the block's own session reads them
 # ==============================================================================
 
-# Run in openroad, one corner and one mode a session, with the block's stage
-# environment (LEVEL, LEVEL_DIR, SDC_FILE, PLATFORM_DIR, VT_LIST, MACRO_LEFS,
-# MACRO_LIBS) and CORNERS=WC|BC SIGNOFF_MODE=func|shift DB= SPEF= OUT=.
-#
 # The block SDC counts its port delays from the register whose clock arrival
 # is nearest the mean of the block's registers. In a flat netlist that mean
 # would take in the four slices' registers too, and the reference would move

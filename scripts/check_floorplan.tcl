@@ -145,7 +145,7 @@ if {$level eq "mde_slice"} {
 # Keep-outs
 # ------------------------------------------------------------------------------
 
-# Slice cells stay 2 um below the SRAM row and out of its pin gaps; block
+# Slice cells stay 2 um below the SRAM row and out of its pin gaps, and block
 # cells stay off the slices.
 set misplaced 0
 foreach inst [$block getInsts] {

@@ -237,7 +237,8 @@ foreach port [get_ports *] {
 }
 puts "workload rates on $annotated of $flops flip-flops and $ports input ports"
 
-# Without the rates the timer would take its default activity, which is not the workload's
+# Without the rates the timer would take its default activity, which is not
+# the workload's.
 if {$annotated < 0.95 * $flops} {
     error "check_ir: only $annotated of $flops flip-flops have a rate from the workload run"
 }

@@ -2,10 +2,6 @@
 # flat_timing.tcl         Flat timing of the block with its four slices
 # ==============================================================================
 
-# Run in sta, one corner and one mode a session:
-#   CORNER=WC|BC SIGNOFF_MODE=func|shift TOP_NETLIST= SLICE_NETLIST=
-#   TOP_SPEF= SLICE_SPEF= BLOCK_SDC= PLATFORM_DIR= REPORT= sta -no_init -exit scripts/flat_timing.tcl
-#
 # BLOCK_SDC is the block SDC as scripts/block_reference.tcl writes it from the
 # block's own session for the same corner and mode, with each port delay's
 # reference pin named. Read here as it stands, the block SDC would count the

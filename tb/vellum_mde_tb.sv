@@ -779,7 +779,7 @@ module vellum_mde_tb;
     ring_notes.push_back('{NOTE_ERROR, 10'(hop), address, code, 16'hFFFF});
   endfunction
 
-  // Any message; the whole response goes to ring_results.
+  // Any message, with the whole response going to ring_results
   function automatic void post_raw(logic [15:0] header, logic [15:0] address, logic [15:0] data);
     ring_words_post(header, address, data);
     ring_notes.push_back('{NOTE_RAW, 10'h0, address, data, 16'hFFFF});
@@ -898,7 +898,8 @@ module vellum_mde_tb;
     wait_commit_done($sformatf("config of part %0d", part));
   endtask
 
-  // The status is read once, after the specified snapshot delay has passed twice.
+  // The status is read once, after the specified snapshot delay has passed
+  // twice.
   task automatic expect_status(logic [7:0] bits, logic [15:0] frames_out, logic [15:0] frames_dropped, string what,
                                longint since = -1);
     int errors_before;
@@ -959,7 +960,7 @@ module vellum_mde_tb;
       if (all_lanes || lane == 0 || lane == 7) post_expect(hop, REG_WIN_DATA + 16'(lane), word[16 * lane +: 16]);
   endfunction
 
-  // Reads a word through the window and compares it; a 64-bit memory reads
+  // Reads a word through the window and compares it. A 64-bit memory reads
   // lanes 4 to 7 as 0. Without preload, WIN_DATA must already differ from
   // the word, so that a read that loads nothing is seen.
   function automatic void post_window_check(int hop, int memory, int address, logic [127:0] wanted,
@@ -1130,7 +1131,7 @@ module vellum_mde_tb;
     while (reset_running) @(posedge clk);
   endtask
 
-  // State after a core reset alone.
+  // State after a core reset alone
   task automatic after_core_reset(string what, logic [15:0] scratch, logic [15:0] lambda);
     wait_detector_idle({what, ": stray beats"});
     expect_status(8'h00, 16'h0, 16'h0, what);
@@ -1140,7 +1141,7 @@ module vellum_mde_tb;
     ring_sync();
   endtask
 
-  // Power-up state after both resets.
+  // Power-up state after both resets
   task automatic after_both_resets(string what);
     ring_settle();
     wait_detector_idle({what, ": stray beats"});
@@ -1393,8 +1394,8 @@ module vellum_mde_tb;
       send_frame(1, 0);
       expect_frames(1, 0, 1);
 
-      // in the middle of a message, while the frame fills; the last message,
-      // sent whole after the reset, must be answered
+      // in the middle of a message, while the frame fills, and the last
+      // message, sent whole after the reset, must be answered
       wait_taken(PLANE_BEATS + 300, "frame");
       ring_lenient = 1'b1;
       base = ring_taken;
@@ -1419,8 +1420,8 @@ module vellum_mde_tb;
       reg_expect(0, REG_STATUS, 16'h00F0, 16'h03FF);
 
       // words offered throughout a ring reset in the frame's drain, none of
-      // which may be lost; the COMMIT meets the full copy that follows the
-      // reset and waits for it
+      // which may be lost, and the COMMIT meets the full copy that follows
+      // the reset and waits for it
       wait_words(300, "drain");
       start_reset(1'b0, 1'b1);
       wait_ring_cycles(6);
@@ -1670,8 +1671,8 @@ module vellum_mde_tb;
         end
       end
 
-      // ring reset in a window read, which may be lost; the station resets
-      // WIN_DATA to 0, so the check after it needs no preload
+      // ring reset in a window read, which may be lost, and the station
+      // resets WIN_DATA to 0, so the check after it needs no preload
       for (int offset = 0; offset < window_ring_span; offset++) begin
         hop     = 1 + offset % 4;
         address = 8'h40 + offset;

@@ -37,7 +37,7 @@ odb::dbObstruction_create $block [$tech findLayer M6] \
     [$die xMin] $sram_bottom [$die xMax] [$die yMax]
 
 # The implant layers are blocked over the whole slice. The cells' own implant
-# shapes merge into them, so the view is the same at every stage: a block
+# shapes merge into them, so the view is the same at every stage. A block
 # floorplanned on an early view then carries the final one.
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "IMPLANT"} {

@@ -4,8 +4,8 @@
 
 # A register clock pin farther than the limit (Manhattan) from the buffer that
 # drives it gets a chain of BUFx4 repeaters, one each limit along the way.
-# Buffer inputs and SRAM pins are left alone: a repeater above a leaf would
-# shift its whole subtree.
+# Buffer inputs and SRAM pins are left alone, because a repeater above a leaf
+# would shift its whole subtree.
 proc split_far_sinks {limit_um} {
     set block  [ord::get_db_block]
     set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]

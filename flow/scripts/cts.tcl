@@ -59,9 +59,9 @@ foreach inst [$block getInsts] {
 
 repair_clock_inverters
 
-# Without the default rule on the root nets: repair after the tree stops on
-# ODB-0445 with it. With both corners loaded the builder finds no master for
-# its dummy loads (CTS-0118), so it balances without them.
+# The root nets are built without their default NDR, because repair after the
+# tree stops on ODB-0445 with it. With both corners loaded the builder finds
+# no master for its dummy loads (CTS-0118), so it balances without them.
 #
 # Trunk wires get a buffer at least every 100 um. Unbuffered, a level-1 net
 # ran 300 um of global route to its leaves, whose inputs then read twice the
@@ -163,10 +163,10 @@ proc nearest_tap {taps pin_x band_top wanted} {
 }
 
 # Each SRAM gets a BUFx12 at the top of the logic band, below its clock pin,
-# fed from a tree tap. The branch delay is taken as 60 ps first; the tap is
-# then chosen again up to three times with the branch delay measured on the
-# last one. A leaf tap near the row arrives too late, so taps from the upper
-# levels of the tree anywhere in the band are candidates.
+# fed from a tree tap. The branch delay is taken as 60 ps first, and the tap
+# is then chosen again up to three times with the branch delay measured on
+# the last one. A leaf tap near the row arrives too late, so taps from the
+# upper levels of the tree anywhere in the band are candidates.
 set sram_lead   40.0
 set sram_bottom [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {

@@ -376,15 +376,16 @@ if {[file exists $post_groute]} {
 # A router that starts in a new session routes every net that has a guide
 # again and cannot keep the wires that it reads. With only the changed nets'
 # wires removed (435 nets on the slice), it assigned tracks to every guide
-# and read 1,918,619 violations halfway through its first pass; with the
+# and read 1,918,619 violations halfway through its first pass. With the
 # guides of the kept nets cleared as well, it broke those nets apart
 # (checkConnectivity errors on untouched nets) and read 4,230,706 (Slice
 # Back End of the Frozen RTL, sections 14 and 15). In a session of its own
 # the stage therefore removes every signal wire and routes the whole level
 # again over the guides. The wires go only after the incremental global
-# route has ended: removed before it, the slice's incremental route stayed
-# in maze routing for over 28 minutes (section 13). In the route's session
-# the router follows the database's changes itself, and every wire stays.
+# route has ended. Removed before it, they kept the slice's incremental
+# route in maze routing for over 28 minutes (section 13). In the route's
+# session the router follows the database's changes itself, and every wire
+# stays.
 if {!$in_session} {
     set removed 0
     foreach net [$block getNets] {

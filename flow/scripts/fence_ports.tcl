@@ -84,13 +84,14 @@ foreach chain $chains {
 # east as its bit's pin wire allows, up to the point where its two wires are
 # equal, so that the buffer's wire to stage 1 is as short as it can be. Bits
 # of up to about 48 um from the channel then keep both wires under
-# segment_limit; the farthest, about 67 um out, drive up to 235 um, the run
-# from stage 4 to the east pins that the specification allows. With the far bits placed first at the middle of windows that
-# they could not meet, nearer bits were pushed west and drove up to 227 um to
-# stage 1, where eight stage-1 inputs read 0.32 to 0.36 ns of slew at SS in
-# sign-off (Block Route and First Sign-Off Run, section 18). The bits' targets
-# differ by their drops, so the M7 drops spread over about 45 um of the
-# channel.
+# segment_limit. The farthest, about 67 um out, drive up to 235 um, the run
+# from stage 4 to the east pins that the specification allows.
+#
+# With the far bits placed first at the middle of windows that they could
+# not meet, nearer bits were pushed west and drove up to 227 um to stage 1,
+# where eight stage-1 inputs read 0.32 to 0.36 ns of slew at SS in sign-off
+# (Block Route and First Sign-Off Run, section 18). The bits' targets differ
+# by their drops, so the M7 drops spread over about 45 um of the channel.
 set segment_limit 190.0
 set port_limit    140.0
 set in_channel [dict create]

@@ -119,7 +119,7 @@ if {$with_tree} {
     global_route -end_incremental -congestion_report_file $level_dir/5_1_overflow_timing.rpt
 
     # The changed nets were timed on their placement, which under-read the
-    # hold buffers' loads on the registers' outputs: a trial slice ended the
+    # hold buffers' loads on the registers' outputs. A trial slice ended the
     # repair above at -249.9 ps of setup on the route's own estimate. A setup
     # repair on the live estimate took that slice back to +10.4 ps in under
     # three minutes, since it mostly resizes cells.

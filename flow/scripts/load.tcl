@@ -15,7 +15,7 @@ proc vt_tag {vt} {
     return [string map {SLVT SL LVT L RVT R} $vt]
 }
 
-# The kit ships a second FF view of SIMPLE RVT; the first by name is the one
+# The kit ships a second FF view of SIMPLE RVT. The first by name is the one
 # that the rest of the FF set was characterized with.
 proc liberty_files {corner} {
     global platform_dir

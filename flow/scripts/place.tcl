@@ -145,7 +145,7 @@ global_connect
 
 estimate_parasitics -placement
 
-# Every endpoint must be timed: stop on any that is not.
+# Stop on any endpoint that is not timed
 sta::with_output_to_variable setup_check {
     check_setup -verbose -unconstrained_endpoints
 }

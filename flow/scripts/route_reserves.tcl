@@ -2,8 +2,8 @@
 # route_reserves.tcl      Global-route capacity held back per layer
 # ==============================================================================
 
-# Capacity held back for detailed routing falls with the pitch: M2 carries
-# the cell pins, M4 and above are coarse. The SRAM pins fan out on M3 to M5.
+# Capacity held back for detailed routing falls with the pitch. M2 carries
+# the cell pins, and M4 and above are coarse. SRAM pins fan out on M3 to M5.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.15

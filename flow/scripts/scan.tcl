@@ -14,7 +14,7 @@ set db    [ord::get_db]
 # ------------------------------------------------------------------------------
 
 # scan_replace fails on ASAP7, so each DFFHQNxN becomes SDFHxN of the same Vt
-# by hand. Both have CLK, D and QN; SE joins scan_en here and SI is stitched
+# by hand. Both have CLK, D and QN. SE joins scan_en here, and SI is stitched
 # after placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Netlist helpers
+# Netlist edits
 # ------------------------------------------------------------------------------
 
 proc output_net {inst pin} {
@@ -194,7 +194,7 @@ close $report
 # Hardened slices
 # ------------------------------------------------------------------------------
 
-# Each slice keeps its own four chains between the block's scan ports 4k to 4k+3.
+# Each slice keeps its own four chains, on the block's scan ports 4k to 4k+3.
 foreach {name slot} {u_slice_nw 0 u_slice_ne 1 u_slice_sw 2 u_slice_se 3} {
     set slice [$block findInst $name]
     if {$slice eq "NULL"} continue

@@ -2,8 +2,8 @@
 # timing_model.tcl        Timing view of a level for one corner
 # ==============================================================================
 
-# One corner a session: with several loaded, every view would take the slow
-# clock-to-output. BLOCK_VIEW keeps the driver out of the constraints.
+# One corner is loaded a session, because with several every view would take
+# the slow clock-to-output. BLOCK_VIEW keeps the driver out of the constraints.
 source $::env(FLOW_DIR)/scripts/load.tcl
 
 # The routed slice is timed on its extracted parasitics and its own tree.

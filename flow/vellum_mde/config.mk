@@ -21,7 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The slice is a hardened block: synthesis keeps it as a black box, and the
+# The slice is a hardened block, so synthesis keeps it as a black box and the
 # flow places it from the abstract of the placed slice. A black box has no
 # size, so the block keeps its whole hierarchy instead of sorting modules by
 # size.

@@ -115,9 +115,9 @@ foreach inst [$block getInsts] {
 
 repair_clock_inverters
 
-# Without the default rule on the root nets: repair after the tree stops on
-# ODB-0445 with it. With both corners loaded the builder finds no master for
-# its dummy loads (CTS-0118), so it balances without them.
+# The root nets are built without their default NDR, because repair after the
+# tree stops on ODB-0445 with it. With both corners loaded the builder finds
+# no master for its dummy loads (CTS-0118), so it balances without them.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 

@@ -22,8 +22,8 @@ proc microns_to_dbu {value} {
 # Outline
 # ------------------------------------------------------------------------------
 
-# The slice size comes from its abstract. The channel is 10 um; the spine
-# takes the rest of a width of 1.2 times the height.
+# The slice size comes from its abstract. The channel is 10 um, and the
+# spine takes the rest of a width of 1.2 times the height.
 set slice_master [[ord::get_db] findMaster mde_slice]
 set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
@@ -50,7 +50,7 @@ initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0.54 $width $h
 # The slice has M4 tracks at y = 0.016 and M5 tracks at x = 0.024 (mod 0.048).
 # The block's M4 offset puts the north slices' pins, at slice_height +
 # channel + 0.016, and the mirrored south slices' pins, at slice_height -
-# 0.016, on one grid; a 10 um channel makes the two agree.
+# 0.016, on one grid. A 10 um channel makes the two agree.
 set m4_offset [expr {(round(($slice_height + $channel + 0.016) * $dbu) % 48) / double($dbu)}]
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
@@ -69,7 +69,7 @@ make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
 # ------------------------------------------------------------------------------
 
 # Each slice turns its spine edge to the spine and its channel edge to the
-# channel; its SRAM row lies along the block edge.
+# channel, and its SRAM row lies along the block edge.
 set east_x  [expr {$slice_width + $spine}]
 set north_y [expr {$slice_height + $channel}]
 foreach {name x y orient} [list \

@@ -1,5 +1,5 @@
 # ==============================================================================
-# post_groute.tcl         Archive bus routed on M6 and M7 on its own
+# post_groute.tcl         Archive bus routed alone on M6 and M7
 # ==============================================================================
 
 # Routed with every other net, about half of the archive bits ran part of

@@ -8,8 +8,8 @@
 set block [ord::get_db_block]
 
 # The spine and the channel are narrow between the slices. With the default
-# 512 bins a side the placer diverged on one netlist and not on the next; with
-# 256 it converged on both.
+# 512 bins a side the placer diverged on one netlist and not on the next.
+# With 256 it converged on both.
 set placer_options {-bin_grid_count 256}
 
 proc bit_height {bit} {

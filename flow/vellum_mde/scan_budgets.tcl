@@ -6,11 +6,10 @@
 # scan output the slice's own clock-to-output, so the repair read up to
 # 170 ps of slack on block wires that overran the slice's 450 ps port budget
 # in flat timing (First Flat Timing Run, section 7). While a stage repairs,
-# the core-clock scan pins of every
-# slice carry the check and the delay that the budget leaves, counted from
-# the block's register mean, to which the slice clocks are balanced. An
-# assigned delay is derated like the arc it replaces, so it is entered
-# divided by the late derate.
+# the core-clock scan pins of every slice carry the check and the delay that
+# the budget leaves, counted from the block's register mean, to which the
+# slice clocks are balanced. An assigned delay is derated like the arc it
+# replaces, so it is entered divided by the late derate.
 source $::env(FLOW_DIR)/$level/clock_balance.tcl
 
 set scan_budget 450.0

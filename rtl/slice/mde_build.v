@@ -49,8 +49,8 @@ module mde_build #(
   // Every pixel issues the same 112 products at fixed offsets from its start,
   // and a new pixel starts every PERIOD cycles. A slot (phase, lane) of the
   // period belongs to one product of one pixel. The 40 chain products (from
-  // the cofactors on) are placed first, each as early as its operands allow;
-  // the 72 data terms then fill the free slots of the period that begins at
+  // the cofactors on) are placed first, each as early as its operands allow.
+  // The 72 data terms then fill the free slots of the period that begins at
   // offset 3, so their sums are complete after one period.
 
   localparam integer PERIOD     = (112 + LANES - 1) / LANES;

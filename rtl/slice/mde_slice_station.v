@@ -113,7 +113,7 @@ module mde_slice_station (
   assign window_command = local_command & (op == OP_WRITE) & (address == ADDR_COMMAND)
                         & ((payload == 16'd1) | (payload == 16'd2));
 
-  // A first word always opens a message; words before one are dropped.
+  // A first word always opens a message, and words before one are dropped.
   always @(posedge ring_clk) begin
     if (ring_rst) begin
       word_count <= 2'd0;

@@ -57,7 +57,7 @@ module mde_slice_station_window (
   // Access sequence
   // ===========================================================================
 
-  // A request still high from before a core reset is not served; the core end
+  // A request still high from before a core reset is not served. The core end
   // waits for it to drop first.
   reg  [1:0] state;
   reg        armed;

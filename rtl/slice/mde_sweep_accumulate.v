@@ -167,7 +167,7 @@ module mde_sweep_accumulate #(
       // Accumulators
       // =======================================================================
 
-      // One set of sums serves the oldest update; the products of the next
+      // One set of sums serves the oldest update. The products of the next
       // update in a finishing cycle start the following set.
       reg  [44:0] partial [0:2];
       wire [44:0] total [0:2];

@@ -27,7 +27,7 @@ module mde_sweep_lanes #(
   // Product order
   // ===========================================================================
 
-  // Product k of an update is K(k/3, k%3) * s(k%3); K is symmetric and held
+  // Product k of an update is K(k/3, k%3) * s(k%3). K is symmetric and held
   // as K00, K01, K02, K11, K12, K22.
   function integer coefficient_of;
     input integer k;

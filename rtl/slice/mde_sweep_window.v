@@ -87,7 +87,7 @@ module mde_sweep_window #(
       capture_value = capture_value | ({63{read_capture_select[position]}} & ~capture_n[position]);
   end
 
-  // Seam shadows are taken one cycle before the issue; the neighbor's new
+  // Seam shadows are taken one cycle before the issue. The neighbor's new
   // value of the same position arrives well after the issue.
   always @(posedge clk) begin
     if (read_shift & read_captured)

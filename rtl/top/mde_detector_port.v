@@ -66,7 +66,8 @@ module mde_detector_port (
   assign accept     = s_axis_det_tvalid & s_axis_det_tready;
   assign ready_next = ~(accept & s_axis_det_tuser[0]) & ~(capture_valid & ~capture_take);
 
-  // Ready drops after every first beat because the frame start may stall on a tile bank
+  // Ready drops after every first beat, because the frame start may stall on
+  // a tile bank.
   always @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;

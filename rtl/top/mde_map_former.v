@@ -82,7 +82,8 @@ module mde_map_former (
   wire [3:0] local_row;
   wire [3:0] local_column;
 
-  // Reserved counts the words in flight and in the queue, so reads stop when it fills
+  // Reserved counts the words in flight and in the queue, so reads stop when
+  // it fills.
   assign reserved      = issue_count - read_pointer;
   assign issue         = draining & ~reads_issued & (reserved < QUEUE_DEPTH);
   assign south         = read_index[9];

@@ -360,7 +360,8 @@ module mde_ring_station #(
   // Configuration crossing, ring end
   // ===========================================================================
 
-  // A full copy is owed after either reset, so the core copy always ends equal to the committed set
+  // A full copy is owed after either reset, so the core copy always ends
+  // equal to the committed set.
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       config_req     <= 1'b0;

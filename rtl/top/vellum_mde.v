@@ -362,7 +362,8 @@ module vellum_mde #(
   // Slices
   // ===========================================================================
 
-  // Border estimates pass unregistered, so a write reaches the shadow register in two cycles
+  // Border estimates pass unregistered, so a write reaches the shadow
+  // register in two cycles.
   wire [3:0]  spine_valid;
   wire [3:0]  spine_index [0:3];
   wire [62:0] spine_data  [0:3];
