@@ -89,6 +89,7 @@ Window reads of memories 0, 3   25 caught (83.3%)   15 caught (75%)     FAIL
 Window reads of all four        26 caught (86.7%)   15 caught (75%)     PASS
 Three reset pairs               26 caught (86.7%)   15 caught (75%)     PASS
 Power-of-two gradient pixels    27 caught (90%)     15 caught (75%)     PASS
+Commit 0fc258a                  27 caught (90%)     15 caught (75%)     PASS
 ==============================  ==================  ==================  ==========
 
 The run of the third row was repeated with ``-j 2`` on commit 547cda3 and
@@ -117,6 +118,22 @@ In the run before it survivor 6 was printed as below.
 ::
 
   note: survivor 6 (all): rtl/slice/mde_build.v:102: bit 9 of 'pass & ((pass << span) | ~({64{1'b1}} << span))' stuck at 0 in 'pass & ((pass << span) | ~({64{1'b1}} << span))', in the logic of u_build.negation2 (Yosys's $and, pin A, bit 9 of 35)
+
+The row "Commit 0fc258a" is the slice's check in the sign-off of that commit,
+in whose RTL the slice station gates ``ring_out_valid`` with its ring reset.
+Its survivors are the mutants of the row before it, but the two
+window survivors are numbered 104 and 107 in its ``mutants.csv``, where the
+run before had 105 and 108. It printed the lines below, with the notes of
+the six other survivors between them.
+
+::
+
+  PASS  mutants      2 of 2 items passed, 361 s
+  note: survivor 104 (control): rtl/slice/mde_slice_station_window.v:68: u_station.u_window.armed stuck at 1 in '(state == STATE_IDLE) & armed', in the logic of u_station.u_window.take
+  note: survivor 107 (control): rtl/slice/mde_slice_station.v:150: 'payload == 16'd1' stuck at 1, in the logic of u_station.read_back
+
+Survivor 104 is now caught by ``reset_crossing`` (section 2). The slice's
+mutant check has not been run again with that testbench.
 
 2 Cause and Fix
 ===============
@@ -207,6 +224,36 @@ copy of ``add_fast`` with the propagate bit cleared, called for
 check passes with ``PASS  bench  16 of 16 items passed, 90 s``. The case keeps
 its frames, so the run still simulates 49 us.
 
+The slice's draws also left ``armed`` stuck at 1 in ``take`` of the window's
+core end (``mde_slice_station_window.v``, line 68), as survivor 105 and, in
+the run on commit 0fc258a, as survivor 104. It had been shown equivalent, but
+that proof covered only the cycles after the core reset and missed those of
+the reset itself. In the RTL the reset clears ``armed``, so the core end takes
+nothing while it is held in reset. The mutant takes a request that is still
+high in those cycles and loads ``result_data`` with the command's data, which
+is the value that WIN_DATA already holds. When the core end has answered a
+read just before the reset, the station can see the acknowledge ahead of the
+reset and answer OK. WIN_DATA is then loaded with its own value in place of
+the word read.
+
+The core-reset sweep of ``reset_crossing`` could not see this, because each
+read that the reset cut was of the word that the check before it had left in
+WIN_DATA. The run now writes lanes 0 and 7 with the complement of that word
+before each such read and reads them behind its answer. After OK they must
+hold the word, and after error 2 the complement. With the mutant edited into
+a copy of the RTL, ``reset_crossing`` failed with 9 errors, at offsets 28 to
+34, 37 and 38 of the sweep. The first is given below, in which answer 2 is
+OK.
+
+::
+
+  ERROR cycle 51419 (45660.516 ns) in reset_crossing: window read with a core reset at offset 28, answer 2: lanes 0 and 7 f4c6 f50e, expected 0b39 0af1
+
+A trace added to that copy showed every extra ``take`` in a cycle with
+``rst`` high. Without the mutant the bench check passes with
+``PASS  bench  16 of 16 items passed, 115 s``. The run grows from 95 to
+104 us.
+
 3 Survivors
 ===========
 
@@ -214,7 +261,8 @@ The prover could not judge the survivors of the last runs, because the design
 holds memories that it cannot model. The survivors of both levels are listed
 in the table below with their outcome. The block's numbers are those of its
 ``mutants.csv`` and the slice's those of its own, and M is
-``SOLVER_MULTIPLIERS``.
+``SOLVER_MULTIPLIERS``. The slice's survivors 104 and 107 were left by its
+run on commit 0fc258a, and the others by the runs before it.
 
 =============  ====  ============================================  ============================================
 Draw           No.   Survivor                                      Outcome
@@ -250,11 +298,17 @@ control                                                            (section 4.11
 Slice,         99    ``mde_build.v``: ``hot[5]`` of phase copy 26  Equivalent in functional mode, for M from 5
 control              inverted in the load of bin 1's               to 8 (section 4.12)
                      ``bin_shift``
-Slice,         105   ``mde_slice_station_window.v``: ``armed``     Equivalent in functional mode with core
-control              stuck at 1 in ``take``                        resets of at least their minimum length at
-                                                                   the nominal clock periods (section 4.13)
-Slice,         108   ``mde_slice_station.v``: ``payload == 1``     Equivalent in functional mode (section 4.14)
-control              stuck at 1 in ``read_back``
+Slice,         104   ``mde_slice_station_window.v``: ``armed``     Caught by ``reset_crossing``, which checks
+control              stuck at 1 in ``take``, left by the run on    WIN_DATA behind a read cut by a core reset
+                     commit 0fc258a                                (section 2)
+Slice,         105   ``mde_slice_station_window.v``: ``armed``     The mutant of survivor 104, caught in the
+control              stuck at 1 in ``take``                        same way. Its earlier proof missed the
+                                                                   cycles of the reset (section 2)
+Slice,         107   ``mde_slice_station.v``: ``payload == 1``     Equivalent in functional mode (section 4.13)
+control              stuck at 1 in ``read_back``, left by the
+                     run on commit 0fc258a
+Slice,         108   ``mde_slice_station.v``: ``payload == 1``     The mutant of survivor 107, equivalent in
+control              stuck at 1 in ``read_back``                   functional mode (section 4.13)
 =============  ====  ============================================  ============================================
 
 No proof rests on a testbench run. The capture read condition of
@@ -263,10 +317,12 @@ No proof rests on a testbench run. The capture read condition of
 4 Equivalent Survivors
 ======================
 
-Every survivor of section 3 except the one now caught is shown below to
+Every survivor of section 3 except those now caught is shown below to
 change no output, in the modes that each proof gives. Each proof follows the
 RTL of commit 8491601, which is unchanged at commit 547cda3, and line numbers
-are those of that RTL. Sections 4.1 and 4.2 take the block's control
+are those of that RTL. Section 4.13 follows the RTL of commit 0fc258a, in
+which the slice station differs from commit 8491601 only in the gate of
+``ring_out_valid`` (line 305). Sections 4.1 and 4.2 take the block's control
 survivors 92 and 101.
 
 4.1 Block survivor 92
@@ -589,69 +645,56 @@ The result holds in functional mode for every M from 5 to 8. With
 ``scan_mode`` high the ``raw_clk`` gate opens in every cycle, step 2 fails
 and the designs can differ.
 
-4.13 Slice survivor 105
------------------------
+4.13 Slice survivors 107 and 108
+--------------------------------
 
-The mutant holds ``armed`` at 1 in ``take`` (``mde_slice_station_window.v``,
-line 68), so after a core reset the core end could serve a window request
-that was raised before the reset. The proof assumes core resets of at least
-16 ``clk`` cycles, the minimum of Vellum-MDE Specification, section 4.3, with
-``clk`` at 888.8 ps and ``ring_clk`` at 4.0 ns. The slice's ``rst`` is then
-high for L >= 16 cycles, from edge k to edge k + L. The steps are as
-follows.
+The mutant holds ``payload == 16'd1`` at 1 in ``read_back``
+(``mde_slice_station.v``, lines 149 and 150, given by the tool as line 150),
+so a window write that is answered OK also loads WIN_DATA from the core end's
+``result_data``. The proof assumes ``scan_mode`` and ``scan_en`` low, as in
+functional mode. The steps are as follows.
 
-1. ``request`` rises only in the settle state and falls when the station
-   leaves the crossing state or in a ring reset (``mde_slice_station.v``,
-   lines 210, 259 to 282). Both states act on ``core_reset_seen`` first.
-2. ``core_reset_seen`` is ``rst`` through two ``ring_clk`` flip-flops. The
-   first ``ring_clk`` edge after edge k samples it within 4.0 ns, so the
-   station acts on it at the latest 12.0 ns after edge k and drops any
-   request then. It raises no new one until ``core_reset_seen`` has fallen,
-   more than 8.0 ns after edge k + L.
-3. The core end leaves reset at edge k + L + 1. Its ``request_seen`` at that
-   edge is ``request`` as sampled at edge k + L - 1, at least 15 ``clk``
-   periods (13.3 ns) after edge k, when ``request`` is already low.
-4. At edge k + L + 1 ``take`` is therefore 0 in both designs and the RTL sets
-   ``armed`` (lines 82 to 84). ``armed`` then stays 1 until the next core
-   reset, and ``take`` is the same in both designs. Both resets together
-   meet the same steps, because a ring reset holds ``request`` low.
+1. Only a window command reaches the crossing state (lines 246 and 247, and
+   the settle state at lines 259 to 269), and its ``payload`` is 1 or 2
+   (lines 113 and 114). ``payload`` holds until the release state (lines 284
+   to 291). The designs can therefore differ only for a write (``payload``
+   2), at the one edge of the crossing state with the acknowledge seen, no
+   core reset seen and result OK (lines 277 to 282).
+2. ``window_data`` holds from the command's execute state to that edge. Its
+   lane gates open only for ``lane_write``, ``read_back`` and ``ring_rst``
+   (lines 164 to 180), so its lanes load only on a register write in the
+   execute state, on ``read_back``, which the RTL gives only for a read, or
+   in a ring reset, which ends the command.
+3. The core end loads ``result_data`` only at a ``take``, with
+   ``command_data``, and in the read state (``mde_slice_station_window.v``,
+   lines 127 to 147). ``command_data`` is ``window_data``, and a write's
+   ``take`` loads ``window_write`` from ``payload[1]``, which is 1
+   (``mde_slice_station.v``, lines 325 and 328). A write therefore goes from
+   the access state to the answer state and never enters the read state
+   (``mde_slice_station_window.v``, lines 88 to 108).
+4. A ``take`` needs the idle state, and the core end stays in the answer
+   state until ``request_seen`` is low (``mde_slice_station_window.v``, lines
+   113 to 118). The station holds ``request`` high in the crossing state, so
+   between this command's ``take`` and the edge of step 1 only a core reset
+   can return the core end to idle. The reset clears ``armed``, which is set
+   again only once ``request_seen`` is low (lines 68 and 82 to 84 of the same
+   file), so no second ``take`` of this command follows it.
+5. The acknowledge seen in the crossing state comes from a ``take`` of this
+   command. The settle state raises ``request`` only with the acknowledge
+   seen low (``mde_slice_station.v``, lines 265 to 267), and the core end
+   raises the acknowledge only after a ``take``. The request before this one fell when the station left
+   the crossing state, on the acknowledge or on a core reset seen, and the
+   release state then waited for the acknowledge seen to fall (lines 284 to
+   290). The core end was by then idle with ``request_seen`` low, or reset
+   with ``armed`` cleared, so its next ``take`` is of a new request. If a
+   ring reset dropped the request before, the core end answers it, if at
+   all, and returns to idle within six ``clk`` cycles of its fall. That is
+   far inside the eight ``ring_clk`` cycles of the shortest ring reset, so
+   the acknowledge is low, and seen low, before the next settle state.
+6. By steps 2 to 5 ``result_data`` holds this command's ``window_data`` at
+   the edge of step 1. The extra load writes WIN_DATA with the value that
+   it holds, so every later read and window write sees the RTL's value.
 
-The result holds in functional mode for resets of at least their minimum
-length at the nominal periods, or wherever three ``ring_clk`` periods are
-shorter than 15 ``clk`` periods. A shorter core reset lies outside the
-specification, and with one the mutant could serve a write that the RTL drops.
-Both outcomes answer ERROR 2, after which Vellum-MDE Interface, section 9.3,
-leaves the memory word unknown.
-
-4.14 Slice survivor 108
------------------------
-
-The mutant holds ``payload == 1`` at 1 in ``read_back`` (``mde_slice_station.v``,
-line 149), so a window write that is answered OK also loads WIN_DATA from
-the core end's ``result_data``. The proof assumes ``scan_mode`` low. The steps
-are as follows.
-
-1. Only a window command reaches the crossing state, and ``payload`` is then
-   1 or 2, so the designs can differ only for a write (``payload`` 2) in a
-   cycle with the acknowledge seen, no core reset seen and result OK.
-2. ``window_data`` holds from the command's execute state to that cycle.
-   Its lanes load only on a register write in the execute state, on
-   ``read_back`` for a read, or in a ring reset, which ends the command
-   (lines 160 to 181).
-3. Outside ``scan_mode`` the core end loads ``result_data`` only at a
-   ``take``, with ``command_data``, which is ``window_data``, and in the read
-   state, which a write never enters (``mde_slice_station_window.v``, lines
-   85 to 117 and 127 to 147).
-4. The settle state raises ``request`` only with the acknowledge seen low,
-   and the core end raises the acknowledge only after a ``take``, which needs
-   ``request_seen``. Every earlier request fell before the core end last
-   returned to idle (with ``request_seen`` low, or in a core reset that
-   clears ``armed``), or in a ring reset of at least eight ``ring_clk``
-   cycles. The acknowledge seen in the crossing state therefore follows a
-   ``take`` of this command, and ``result_data`` has held this command's
-   ``window_data`` since.
-5. The extra load writes WIN_DATA with the value that it holds, so every
-   later read and window write sees the RTL's value.
-
-The result holds in functional mode. With ``scan_mode`` high the lane gates
-and the data gate open in every cycle and step 3 fails.
+The result holds in functional mode for every M, with ``clk`` running at
+its specified period in step 5. With ``scan_mode`` high the lane gates and
+the data gate open in every cycle, and steps 2 and 3 fail.

@@ -1592,6 +1592,10 @@ module vellum_mde_tb;
     logic [47:0] response;
     logic [127:0] word;
     logic [127:0] previous;
+    logic [127:0] expected;
+    logic [15:0] lane_first;
+    logic [15:0] lane_last;
+    int          errors_before;
     bit          all_lanes;
     bit          use_two;
     if (selected("reset_crossing")) begin
@@ -1694,8 +1698,11 @@ module vellum_mde_tb;
 
       // core reset in a window read of the first slice: OK or error 2, then a
       // read of a new address that must work, which the next offset reuses
-      hop = 1;
+      hop      = 1;
+      previous = beats_one[3 * FRAME_BEATS + global_index(hop, 8'h80)][127:0];
       post_write(hop, REG_WIN_ADDR, 16'h0380);
+      post_write(hop, REG_WIN_DATA, ~previous[15:0]);
+      post_write(hop, REG_WIN_DATA + 16'd7, ~previous[127:112]);
       ring_sync();
       for (int offset = 0; offset < window_core_span; offset++) begin
         address = 8'h81 + offset;
@@ -1703,16 +1710,43 @@ module vellum_mde_tb;
         post_raw({OP_WRITE, 10'(hop), 4'h0}, REG_WIN_CMD, 16'd1);
         wait_command_taken(base, 1'b0, offset);
         apply_reset(1'b1, 1'b0);
-        released  = ring_cycle;
-        word      = beats_one[3 * FRAME_BEATS + global_index(hop, address)][127:0];
-        all_lanes = offset % 4 == 3 || offset == 0 || word[15:0] == previous[15:0] ||
-                    word[127:112] == previous[127:112];
-        window_check(hop, 3, address, word, 1'b0, all_lanes);
-        previous  = word;
-        response  = take_result();
+        released = ring_cycle;
+
+        // WIN_DATA behind the answer
+        post_raw({OP_READ, 10'(hop), 4'h0}, REG_WIN_DATA, 16'h0);
+        post_raw({OP_READ, 10'(hop), 4'h0}, REG_WIN_DATA + 16'd7, 16'h0);
+
+        // read of the next word
+        errors_before = error_count;
+        word          = beats_one[3 * FRAME_BEATS + global_index(hop, address)][127:0];
+        all_lanes     = offset % 4 == 3 || offset == 0 || word[15:0] == previous[15:0] ||
+                        word[127:112] == previous[127:112] || word[15:0] == ~previous[15:0] ||
+                        word[127:112] == ~previous[127:112];
+        post_window_check(hop, 3, address, word, 1'b0, all_lanes);
+
+        // The next offset reads this word again, so lanes 0 and 7 are written
+        // with its complement to show an OK answer that loads nothing.
+        post_write(hop, REG_WIN_DATA, ~word[15:0]);
+        post_write(hop, REG_WIN_DATA + 16'd7, ~word[127:112]);
+        ring_sync();
+        if (error_count != errors_before)
+          note($sformatf("window check of %s memory 3 address %02h", slice_name(hop), address));
+
+        // OK loads the word, error 2 leaves WIN_DATA as it was
+        response   = take_result();
+        lane_first = take_value();
+        lane_last  = take_value();
+        if (response[47:46] == OP_OK)
+          expected = previous;
+        else
+          expected = ~previous;
         if (!(response[47:46] == OP_OK || (response[47:46] == OP_ERROR && response[15:0] == CODE_RESET)))
           error($sformatf("window read with a core reset at offset %0d: answer %0d code %0d", offset, response[47:46],
                           response[15:0]));
+        else if (lane_first !== expected[15:0] || lane_last !== expected[127:112])
+          error($sformatf("window read with a core reset at offset %0d, answer %0d: lanes 0 and 7 %04h %04h, expected %04h %04h",
+                          offset, response[47:46], lane_first, lane_last, expected[15:0], expected[127:112]));
+        previous = word;
         if (offset % 4 == 3)
           expect_status(8'h00, 16'h0, 16'h0, $sformatf("core reset at window offset %0d", offset), released);
       end
