@@ -277,8 +277,9 @@ abstract and one pin assignment serve all four. The budgets and their
 derivation are given in Vellum-MDE Floorplan, section 6, and the slice
 constraints hold them in both modes. These ports are not seen by the chip,
 but flat timing across both levels must show no slice port path worse than its
-budget. The first flat run did not, in any of its four sessions (Run
-Records, First Flat Timing Run, section 5).
+budget. It does in all four sessions on the final databases of Block Route
+and First Sign-Off Run, section 17 (Run Records, First Flat Timing Run,
+section 8).
 
 10 Not Checked
 ==============
@@ -286,16 +287,15 @@ Records, First Flat Timing Run, section 5).
 The items below were not checked or did not pass on the databases that these
 notes describe.
 
-* No target builds the abstract or the timing model of ``vellum_mde``, so
-  the block LEF and Liberty that a chip needs do not exist yet.
-* The block's sign-off run was stopped before DRC finished. It had left
-  setup (one archive input at SS), slew (16 pins on long archive inputs)
-  and one clock slew open (Run Records, Block Route and First Sign-Off Run,
-  section 11).
-* Flat timing fails on slice port hold and setup and was not run on the
-  rebuilt block (Run Records, First Flat Timing Run, section 5).
-* No sign-off power run has been made. The power in section 7.1 is an
-  estimate.
+* No target builds a LEF abstract of ``vellum_mde``. ``make views`` writes
+  its Liberty at SS, TT and FF, its netlists, SPEF and SDC, and the GDS.
+* The slice's sign-off in the run of commit 0fc258a failed on one check:
+  one port register behind the raw-data clock gate is clocked 67.7 ps after
+  the mean at SS, against 44.4 ps (Run Records, Slice Back End of the Frozen
+  RTL, section 17). The block's sign-off therefore cannot pass its levels
+  check.
+* Power comes from the sign-off's estimate, with activity from a run
+  without cell delays, so glitch power is left out (section 7.1).
 * The archive pin table was checked on the placed block. The pins are fixed
   at the floorplan, but the final block was not read by the script.
 * Neither the archive joint nor the ring joint between two engines has been

@@ -99,6 +99,16 @@ block  cts          484 x 403   +1.1          0.0         +6.9    -         -   
 block  groute       484 x 403   -142.4        -0.282      +3.4    0         -      -            block_route.rst
 block  route        484 x 403   +43.6         0.0         -13.6   -         0      -            block_route.rst
 block  final        484 x 403   +38.9         0.0         +2.2    -         0      -            block_route.rst
+slice  placement    221 x 197   +0.4          0.0         -       -         -      22,393       slice_freeze.rst
+slice  cts          221 x 197   +11.2         0.0         +5.7    -         -      22,914       slice_freeze.rst
+slice  groute       221 x 197   +9.4          0.0         -30.1   0         -      23,248       slice_freeze.rst
+slice  route        221 x 197   -8.2          -0.013      -23.6   -         0      23,302       slice_freeze.rst
+slice  final        221 x 197   +9.5          0.0         +3.0    -         0      23,302       slice_freeze.rst
+block  placement    484 x 403   -26.0         -0.035      -       -         -      -            block_route.rst
+block  cts          484 x 403   +3.0          0.0         +7.3    -         -      -            block_route.rst
+block  groute       484 x 403   -145.4        -0.213      +3.3    0         -      -            block_route.rst
+block  route        484 x 403   +52.3         0.0         -12.9   -         0      -            block_route.rst
+block  final        484 x 403   +54.5         0.0         +1.8    -         0      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and

@@ -1,19 +1,19 @@
 name,figure,value
 mde_slice,bench_frame_cycles,8034
 mde_slice,bench_solver_multipliers,6
-mde_slice,cell_area_um2,11943.2
+mde_slice,cell_area_um2,11995.3
 mde_slice,core_area_um2,43282.4
 mde_slice,die_area_um2,43409.9
 mde_slice,excepted_endpoints,1120
 mde_slice,exceptions,8
-mde_slice,hold_slack_ns,0.00192
+mde_slice,hold_slack_ns,0.003004
 mde_slice,max_delays_ns,0.8888
 mde_slice,period_ns,0.8888
-mde_slice,power_mw,83.7658
-mde_slice,setup_slack_ns,0.00394
-mde_slice,synth_cells,73978
+mde_slice,power_mw,83.7511
+mde_slice,setup_slack_ns,0.009538
+mde_slice,synth_cells,74009
 mde_slice,timed_endpoints,51418
-mde_slice,wire_length_um,911815
+mde_slice,wire_length_um,911338
 vellum_mde,bench_frame_cycles,8034
 vellum_mde,bench_solver_multipliers,6
 vellum_mde,cell_area_um2,3702.24

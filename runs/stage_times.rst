@@ -140,3 +140,47 @@ sessions and other runs, so they are long: the slice's route took about
 route's session routed for as long as a whole route, since its 214 changed
 archive nets spread over the whole channel. ``make signoff`` has not been
 run end to end in one session.
+
+5 The First Whole make signoff
+==============================
+
+``make signoff`` ran once from a clean checkout of commit 0fc258a on this
+15-core machine, started at 22:42, with the slice on 8 threads, the block on
+7 and each sign-off on 10 jobs. Nothing else ran beside it but short
+testbench runs of 3 threads. The table below gives the times from
+``build/stage_times.txt``.
+
+=========================  =======  ========  ===============================================
+Stage                      Threads  Minutes   Note
+=========================  =======  ========  ===============================================
+slice synthesis            4        2.8       beside the block's (0.6)
+slice floorplan, grid      8        1.9
+slice scan                 8        0.2
+slice placement            8        11.2
+slice tree                 8        9.0
+slice global route         8        26.0      3,176 hold buffers, 65 slew buffers after the recovery
+slice early views          8        3.5       abstract and two timing views
+block floorplan, grid      7        3.2
+block scan, placement      7        1.8
+block tree                 7        3.6
+block global route         7        11.0      archive reroute
+block route and repair     7        141.1     route clean after ten passes; repair stage 465 cells, its route 68.3
+slice route and repair     8        159.9     route clean after 17 passes; repair stage 1,711 cells, its route 46.2
+slice final                8        8.2       fill, netlists, extraction
+slice trims                8        7.7       8 clock buffers, 28 setup cells
+slice GDS                  1        0.7
+slice views                8        4.4       abstract and three timing views, SDC of both modes
+block final                7        3.0
+block trims                7        3.9       two chain stages, 21 clock buffers
+block GDS                  1        1.2
+block views                7        2.6       three timing views, SDC of both modes
+slice sign-off             10       54.2      ``--record``
+=========================  =======  ========  ===============================================
+
+The slice's chain from synthesis to its final views took 231 minutes
+(22:42 to 02:33) and its sign-off ended at 03:28, 286 minutes into the
+run. The block, started after the slice's global route at 23:35, ended its
+repair stage at 02:16, waited about 15 minutes for the slice's final views,
+and had its final stage, trims, GDS and views done by 02:43. Its sign-off starts after the slice's, so the
+whole run takes the slice's chain, the slice's sign-off and the block's
+sign-off one after the other.
