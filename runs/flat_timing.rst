@@ -215,3 +215,32 @@ are now at the scan ports that missed in section 6: ``u_slice_sw/scan_out[0]``
 uses 419.9 ps (30.1 ps left), ``u_slice_sw/scan_in[2]`` 411.6 ps and
 ``u_slice_nw/scan_in[1]`` 409.3 ps. Each session still reports one driver
 without parasitics, which was not traced.
+
+9 Databases of the First Whole make signoff
+===========================================
+
+``make flat-timing`` ran inside the ``make signoff`` of commit 0fc258a, on
+the final slice of Slice Back End of the Frozen RTL, section 17, and the
+final block of Block Route and First Sign-Off Run, section 19. Both
+functional sessions pass, and both shift sessions fail on hold:
+
+.. code-block:: text
+
+   corner WC mode func: worst setup 9.5 ps, worst hold 4.9 ps
+   corner BC mode func: worst setup 186.1 ps, worst hold 0.6 ps
+   corner WC mode shift: worst setup 298.3 ps, worst hold -1.2 ps
+   corner BC mode shift: worst setup 535.6 ps, worst hold -3.4 ps
+   flat_timing: WC shift FAILED (1)
+   flat_timing: BC shift FAILED (1)
+
+Every slice port path meets its budget in all four sessions; the smallest
+margin at SS in the functional mode is ``u_slice_nw/scan_in[2]``, 414.7 ps
+of 450 (35.3 ps left). The two hold misses are block port paths in shift
+mode, which the block's own sign-off passes: ``arc_in_data[285]`` into
+``u_arc_hi_stage1/data_out[29]`` at SS (-1.2 ps) and
+``s_axis_det_tdata[17]`` into ``u_detector_port/capture_data[17]`` at FF
+(-3.4 ps). In the flat session the slices' registers are real, so the mean
+arrival from which the port delays count moves by a few ps against the
+block's own session, where the slice views stand in. In the block's own
+session these paths hold by a few ps only (its worst hold at FF is +1.8
+ps), so that shift turns them negative. Not fixed in this run.

@@ -70,7 +70,14 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed, failed clocks only (drc, lvs, electrical, slack, ir, gatesim, mutants among those passed) | `signoff run signoff/mde_slice.toml --record` in the run of 0fc258a |
 | Block final (SS / FF) | setup and hold met | setup +54.5 / +185.0 ps, hold +6.9 / +1.8 ps after the trims; 0 routing violations | block of Block Route and First Sign-Off Run, section 19 |
 | Archive input slew | 0.32 ns, every archive wire within the 235 um of the stage-4 outputs | 316.3 ps worst at SS in the final stage's extraction; buffer wires over 215 um 264 -> 74 at global route | same (sections 18 and 19) |
-| Block sign-off | SIGNOFF PASS | running when this was written | `signoff run signoff/vellum_mde.toml --record` in the run of 0fc258a |
+| Block sign-off | SIGNOFF PASS | electrical (no slew miss), slack, clocks, corners, crossings, equiv, bench, gatesim, mutants, coverage, ir, routing, power and sdc pass; lvs, drc and levels were still running when this was written | `signoff run signoff/vellum_mde.toml --record` in the run of 0fc258a |
+| Flat timing | no slice port path worse than its budget | every slice port path within budget (smallest margin 35.3 ps, `u_slice_nw/scan_in[2]`); functional sessions pass; shift sessions fail on hold at two block ports (-1.2 ps SS, -3.4 ps FF) | `make flat-timing` in the run of 0fc258a (First Flat Timing Run, section 9) |
+| Slice utilization | 54% final | 53.84% (cells 12,067 um2, SRAMs 11,236 um2, core 43,282 um2) | `make check-targets` in the run of 0fc258a |
+| Channel, outline | at most 12 um, 1.2:1 | 10 um; 483.744 x 403.12 um (1.2:1) | same |
+| SLVT share | at most 28% | slice 1.46%, block 1.29%, whole design 1.44% | same |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.58% VDD and 0.57% VSS, block 0.50% VDD | same |
+| Port-register skew, block | 44.4 ps at the slice ports; archive stages within 30 ps of the mean | block registers at the slice ports -25.8 to +10.6 ps; archive stages -14.1 to +25.3 ps at SS | same |
+| Scan chains, reset | every chain shifts; no control output unknown | `make scan-sim` passes (slice and block chains on the final netlists); `make reset-sim` passes for each reset and both | same run |
 | make signoff in one session | under 5 h 30 min | slice chain 231 min, slice sign-off done 286 min into the run; block sign-off after it | Stage Wall Times, section 5 |
 
 ## Closed and open
@@ -86,7 +93,9 @@ Open, each with its figure in `signoff/pending`:
   +67.7 ps of the mean (limit 44.4 ps). The gate's input net and the gate
   itself are the cause; the clock trim stops at the gate.
 - Block levels: the block's sign-off reads the slice's, which did not pass.
-- Block sign-off: its other checks were running when this was written.
+- Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
+  block input ports, which the block's own sign-off passes by a few ps.
+- Block sign-off: lvs, drc and levels were running when this was written.
 
 ## Layout of the repository
 
