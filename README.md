@@ -14,7 +14,7 @@ red-black sweeps that couple each pixel to its neighbors. The block
 former, a control-ring station and a four-stage pass-through of a 512-bit
 archive bus.
 
-![Final block: four mirrored slices around the spine and the archive channel (Block Route and First Sign-Off Run, section 15)](runs/block_final.png)
+![Final block: four mirrored slices around the spine and the archive channel (Block Route and First Sign-Off Run, section 19, `make top-picture` in the make signoff of 0fc258a)](runs/block_final.png)
 
 The design is **not signed off**. One `make signoff` ran from a clean
 checkout of commit 0fc258a in one session (Stage Wall Times, section 5).
