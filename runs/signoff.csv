@@ -16,17 +16,17 @@ mde_slice,timed_endpoints,51418
 mde_slice,wire_length_um,911338
 vellum_mde,bench_frame_cycles,8034
 vellum_mde,bench_solver_multipliers,6
-vellum_mde,cell_area_um2,3702.24
+vellum_mde,cell_area_um2,3750.34
 vellum_mde,core_area_um2,194736
 vellum_mde,die_area_um2,195007
 vellum_mde,excepted_endpoints,472
 vellum_mde,exceptions,12
 vellum_mde,frame_multiplier_cycles,48204
-vellum_mde,hold_slack_ns,-0.018871
+vellum_mde,hold_slack_ns,0.000565
 vellum_mde,max_delays_ns,4.8888
 vellum_mde,period_ns,0.8888
-vellum_mde,power_mw,342
-vellum_mde,setup_slack_ns,-0.115307
-vellum_mde,synth_cells,18832
+vellum_mde,power_mw,342.092
+vellum_mde,setup_slack_ns,0.05362
+vellum_mde,synth_cells,18870
 vellum_mde,timed_endpoints,20840
-vellum_mde,wire_length_um,476397
+vellum_mde,wire_length_um,487354

@@ -175,6 +175,9 @@ block trims                7        3.9       two chain stages, 21 clock buffers
 block GDS                  1        1.2
 block views                7        2.6       three timing views, SDC of both modes
 slice sign-off             10       54.2      ``--record``
+block sign-off             10       90.3      ``--record``, drc on 402 windows most of it
+flat timing                4        8.9       beside the block's sign-off
+own checks                 4        26.1      check-targets, beside the block's sign-off
 =========================  =======  ========  ===============================================
 
 The slice's chain from synthesis to its final views took 231 minutes

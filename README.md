@@ -24,8 +24,9 @@ The slice's sign-off failed on one check, clocks: the port register
 and the gate's own delay put it out of reach of the final stage's clock
 trim (Slice Back End of the Frozen RTL, section 17). Every other slice check
 passed, with +9.5 ps of setup at SS and +3.0 ps of hold at FF. The block's
-sign-off of the same run started after the slice's, at 03:28; its figures
-follow in the table when it ends.
+sign-off of the same run passed 27 checks, drc, lvs and electrical among
+them, and failed only levels, because the slice's run failed. The run took
+378 minutes, against the 330 allowed.
 
 The slice (220.848 x 196.56 um) and the block (483.744 x 403.12 um) were
 built by that run side by side. The block was placed, clocked, routed and
@@ -70,7 +71,7 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed, failed clocks only (drc, lvs, electrical, slack, ir, gatesim, mutants among those passed) | `signoff run signoff/mde_slice.toml --record` in the run of 0fc258a |
 | Block final (SS / FF) | setup and hold met | setup +54.5 / +185.0 ps, hold +6.9 / +1.8 ps after the trims; 0 routing violations | block of Block Route and First Sign-Off Run, section 19 |
 | Archive input slew | 0.32 ns, every archive wire within the 235 um of the stage-4 outputs | 316.3 ps worst at SS in the final stage's extraction; buffer wires over 215 um 264 -> 74 at global route | same (sections 18 and 19) |
-| Block sign-off | SIGNOFF PASS | electrical (no slew miss), slack, clocks, corners, crossings, equiv, bench, gatesim, mutants, coverage, ir, routing, power and sdc pass; lvs, drc and levels were still running when this was written | `signoff run signoff/vellum_mde.toml --record` in the run of 0fc258a |
+| Block sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed (electrical with no slew miss, slack +53.6 ps setup and +0.6 ps hold, clocks, drc on 402 of 2,009 windows, lvs, ir, gatesim, mutants, goals among them), failed levels only, because the slice's run failed | `signoff run signoff/vellum_mde.toml --record` in the run of 0fc258a |
 | Flat timing | no slice port path worse than its budget | every slice port path within budget (smallest margin 35.3 ps, `u_slice_nw/scan_in[2]`); functional sessions pass; shift sessions fail on hold at two block ports (-1.2 ps SS, -3.4 ps FF) | `make flat-timing` in the run of 0fc258a (First Flat Timing Run, section 9) |
 | Slice utilization | 54% final | 53.84% (cells 12,067 um2, SRAMs 11,236 um2, core 43,282 um2) | `make check-targets` in the run of 0fc258a |
 | Channel, outline | at most 12 um, 1.2:1 | 10 um; 483.744 x 403.12 um (1.2:1) | same |
@@ -78,14 +79,14 @@ Each figure names the run and commit that produced it (records in `runs/`).
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.58% VDD and 0.57% VSS, block 0.50% VDD | same |
 | Port-register skew, block | 44.4 ps at the slice ports; archive stages within 30 ps of the mean | block registers at the slice ports -25.8 to +10.6 ps; archive stages -14.1 to +25.3 ps at SS | same |
 | Scan chains, reset | every chain shifts; no control output unknown | `make scan-sim` passes (slice and block chains on the final netlists); `make reset-sim` passes for each reset and both | same run |
-| make signoff in one session | under 5 h 30 min | slice chain 231 min, slice sign-off done 286 min into the run; block sign-off after it | Stage Wall Times, section 5 |
+| make signoff in one session | under 5 h 30 min | **378 minutes**: slice chain 231, slice sign-off 54, block sign-off 90 (of which drc most), one after the other | Stage Wall Times, section 5 |
 
 ## Closed and open
 
 Closed in the run of 0fc258a: the reset handshake (RTL fix, every listed
-run checks it), the slice's electrical, drc, lvs, slack and every function
-check, the block's archive channel buffer places and its repair stage's
-slew margin.
+run checks it), the block's archive input slew (electrical passes), the
+block's drc of the current grid, and every other check of both levels but
+the two below.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -95,7 +96,11 @@ Open, each with its figure in `signoff/pending`:
 - Block levels: the block's sign-off reads the slice's, which did not pass.
 - Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
   block input ports, which the block's own sign-off passes by a few ps.
-- Block sign-off: lvs, drc and levels were running when this was written.
+- Block levels: fails because the slice's sign-off failed; every other
+  block check passes.
+- The run takes 378 minutes against 330: the slice's chain, its sign-off
+  and the block's sign-off (90 minutes, most of it drc) run one after the
+  other.
 
 ## Layout of the repository
 
