@@ -109,6 +109,7 @@ block  cts          484 x 403   +3.0          0.0         +7.3    -         -   
 block  groute       484 x 403   -145.4        -0.213      +3.3    0         -      -            block_route.rst
 block  route        484 x 403   +52.3         0.0         -12.9   -         0      -            block_route.rst
 block  final        484 x 403   +54.5         0.0         +1.8    -         0      -            block_route.rst
+slice  groute       221 x 197   +8.4          0.0         -23.4   0         -      23,250       slice_freeze.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and
@@ -158,7 +159,11 @@ with hold as sign-off read it. The last five block rows are the block of
 block_route.rst section 17 on that slice's global-route views (flow of
 29aa3ad); its global-route setup is from before the archive reroute, its
 route row is extracted before the repair stage, and its final row is after
-the final stage's trims on the final views.
+the final stage's trims on the final views. The five slice and five block
+rows after them are the make signoff of commit 0fc258a (slice_freeze.rst
+section 17, block_route.rst section 19). The last slice row is that slice's
+global-route stage run again from its tree with the clock cells locked
+(slice_freeze.rst section 18).
 
 2 Generated Files
 =================

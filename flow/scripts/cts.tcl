@@ -127,12 +127,30 @@ proc clock_arrival {pin} {
     return [sta::time_sta_ui [dict get $corners $corner]]
 }
 
+# Whether a clock gate stands between a clock buffer and the root. A gated
+# buffer is never a tap, since an SRAM on it would stop with the gate.
+proc behind_gate {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV)} $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Clock tree buffer outputs in the logic band, as taps {iterm x y arrival}
 proc tree_taps {} {
     set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
     set taps {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
+        if {![string match clkbuf* [$inst getName]] || [behind_gate $inst]} continue
         set iterm [$inst findITerm Y]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         lassign [$iterm getAvgXY] ok x y

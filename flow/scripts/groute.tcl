@@ -67,6 +67,29 @@ if {$with_tree} {
         }
     }
     puts "groute: $renamed nets renamed for the SPEF"
+
+    # Clock cells stay where the tree put them. The legalisations below moved
+    # some of them to make room for the hold buffers, and the incremental
+    # route then routed their nets again through the crowded slice. The
+    # raw-data gate's registers went from 25 to 82 ps after the mean within
+    # this stage, and with the clock cells locked they stayed at 25 ps
+    # (Slice Back End of the Frozen RTL, section 18).
+    set clock_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set clock_cell [string match ICG* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {$clock_cell} {
+            $inst setPlacementStatus LOCKED
+            lappend clock_cells $inst
+        }
+    }
+    puts "groute: [llength $clock_cells] clock cells locked"
     estimate_parasitics -global_routing -spef_file $level_dir/5_1_groute_estimate.spef
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
@@ -149,6 +172,9 @@ if {$with_tree} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $level_dir/5_1_overflow_slew.rpt
 
+    foreach inst $clock_cells {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     global_connect
     estimate_parasitics -global_routing
