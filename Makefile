@@ -95,7 +95,7 @@ help:
 	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-groute"
 	@echo "slice-congestion slice-route slice-eco slice-final slice-gds slice-views slice-signoff"
 	@echo "top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-gds"
-	@echo "views check-floorplan early ci-flow check-targets flat-timing scan-sim reset-sim power-sources"
+	@echo "views check-floorplan early ci-flow check-targets flat-timing scan-sim reset-sim final-checks power-sources"
 	@echo "model-check cases schedule bench function ci signoff clean-flow"
 
 # ==============================================================================
@@ -298,17 +298,20 @@ $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb &: $(TOP)/5_1_groute.odb \
         $(call stamp,top-route,flow/scripts/route.tcl flow/scripts/eco.tcl flow/scripts/route_reserves.tcl flow/scripts/figures.tcl \
                                flow/vellum_mde/post_groute.tcl flow/vellum_mde/pre_eco.tcl flow/vellum_mde/clock_balance.tcl \
                                flow/vellum_mde/scan_budgets.tcl)
-	$(call run_corner_stage,flow/scripts/route.tcl,$(TOP)/5_2_route.log,$(TOP_EARLY_ENV) CORNERS="WC BC" ROUTE_THREADS=$(TOP_THREADS) ROUTE_ECO=1,$(TOP_THREADS))
+	$(call run_corner_stage,flow/scripts/route.tcl,$(TOP)/5_2_route.log,$(TOP_EARLY_ENV) CORNERS="WC BC" ROUTE_THREADS=$(TOP_THREADS) ROUTE_ECO=1 PORT_HOLD_TARGET=$(TOP_PORT_HOLD),$(TOP_THREADS))
 
 .PRECIOUS: $(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb
 
 # Port registers, and the archive stages by the specification's rule, are
 # trimmed to 27 ps of the mean arrival, 3 ps inside the 30 ps of that rule.
+# Input-port paths keep 12 ps of hold slack in the repair stage and the hold
+# trim, because flat timing reads them up to 8 ps worse than this level.
+TOP_PORT_HOLD ?= 12
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(SLICE_VIEWS)/mde_slice_WC.lib $(SLICE_VIEWS)/mde_slice_BC.lib \
                     $(call stamp,top-final,flow/scripts/finish.tcl flow/scripts/vt_trim.tcl flow/scripts/figures.tcl \
                                            flow/vellum_mde/pre_trim.tcl flow/vellum_mde/clock_balance.tcl)
 	$(call run_corner_stage,flow/scripts/finish.tcl,$(TOP)/6_final.log,$(TOP_ENV) CORNERS="WC BC",$(TOP_THREADS))
-	$(call run_corner_stage,flow/scripts/vt_trim.tcl,$(TOP)/6_2_vt_trim.log,$(TOP_ENV) CORNERS="WC BC" CLOCK_TRIM_BAR=27 CLOCK_TRIM_EXTRA='u_arc_*',$(TOP_THREADS))
+	$(call run_corner_stage,flow/scripts/vt_trim.tcl,$(TOP)/6_2_vt_trim.log,$(TOP_ENV) CORNERS="WC BC" CLOCK_TRIM_BAR=27 CLOCK_TRIM_EXTRA='u_arc_*' PORT_HOLD_TARGET=$(TOP_PORT_HOLD),$(TOP_THREADS))
 
 # The block GDS merges the slice layout and the kit's cell layouts into the
 # routed DEF. The SRAMs inside the slice have no layout.
@@ -515,40 +518,49 @@ power-sources: $(TOP)/2_3_pdn.odb
 # a verdict other than SIGNOFF PASS fails make signoff at its end.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# The slice's sign-off runs beside the block's final stage and trims for about
-# ten minutes and alone for the rest of its hour, and the block's beside the
-# project's own checks for about half an hour of its drc. Each takes 10 jobs,
-# so that the cores stay full for most of the run.
-SIGNOFF_JOBS ?= 10
+# The slice's sign-off runs beside the block's final stage and the project's
+# own checks, on 10 jobs. The block's sign-off runs alone at the end on 14,
+# since most of it is drc over some 400 windows, one job each.
+SLICE_SIGNOFF_JOBS ?= 10
+TOP_SIGNOFF_JOBS   ?= 14
 
 $(SIGNOFF_OUT)/mde_slice.verdict: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
 	mkdir -p $(SIGNOFF_OUT)
-	start=$$(date +%s); signoff run signoff/mde_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/mde_slice \
+	start=$$(date +%s); signoff run signoff/mde_slice.toml -j $(SLICE_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/mde_slice \
 	    2>&1 | tee $(SIGNOFF_OUT)/mde_slice.log || true; \
-	    echo "signoff/mde_slice $(SIGNOFF_JOBS) $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
+	    echo "signoff/mde_slice $(SLICE_SIGNOFF_JOBS) $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
 	grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/mde_slice.log | tail -1 > $@
 
 $(SIGNOFF_OUT)/vellum_mde.verdict: $(TOP)/6_final.odb $(TOP)/6_final.gds $(SLICE_VIEWS)/mde_slice_TC.lib \
                                    $(SIGNOFF_OUT)/mde_slice.verdict
 	mkdir -p $(SIGNOFF_OUT)
-	start=$$(date +%s); signoff run signoff/vellum_mde.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/vellum_mde \
+	start=$$(date +%s); signoff run signoff/vellum_mde.toml -j $(TOP_SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/vellum_mde \
 	    2>&1 | tee $(SIGNOFF_OUT)/vellum_mde.log || true; \
-	    echo "signoff/vellum_mde $(SIGNOFF_JOBS) $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
+	    echo "signoff/vellum_mde $(TOP_SIGNOFF_JOBS) $$(( $$(date +%s) - start ))" >> $(STAGE_TIMES)
 	grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/vellum_mde.log | tail -1 > $@
 
-# Both levels from their sources to GDS, the sign-off of each, then the
+# The project's own checks on the final databases of both levels, one after
+# another on 4 threads each
+.PHONY: final-checks
+final-checks: $(SLICE)/6_final.odb $(TOP)/6_final.odb $(SLICE_VIEWS)/mde_slice_TC.lib
+	failed=0; \
+	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(MAKE) --no-print-directory check-targets || failed=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SLICE_DB=$(SLICE)/6_final.odb SCAN_TOP_DB=$(TOP)/6_final.odb || failed=1; \
+	exit $$failed
+
+# Both levels from their sources to GDS, the sign-off of each, and the
 # project's own checks on the final databases. The slice and the block run
 # side by side: the block is placed, clocked and routed on the slice's
 # global-route views while the slice routes, and takes the final views at its
-# final stage. The slice's sign-off and the hand-off views run while the block
-# finishes, and the project's own checks beside the block's sign-off. Every
-# step runs, and any failure fails the target.
+# final stage. The slice's sign-off, the hand-off views and the own checks
+# run while the block finishes, and the block's sign-off, which reads the
+# slice's, runs last. Every step runs, and any failure fails the target.
 .PHONY: signoff
 signoff:
 	failed=0; \
-	$(MAKE) -j 3 -k $(SIGNOFF_OUT)/mde_slice.verdict views || failed=1; \
-	$(MAKE) -j 5 -k $(SIGNOFF_OUT)/vellum_mde.verdict flat-timing check-targets reset-sim scan-sim \
-	    SCAN_SLICE_DB=$(SLICE)/6_final.odb SCAN_TOP_DB=$(TOP)/6_final.odb || failed=1; \
+	$(MAKE) -j 5 -k $(SIGNOFF_OUT)/mde_slice.verdict views final-checks reset-sim || failed=1; \
+	$(MAKE) $(SIGNOFF_OUT)/vellum_mde.verdict || failed=1; \
 	for level in mde_slice vellum_mde; do \
 	    echo "$$level: $$(cat $(SIGNOFF_OUT)/$$level.verdict 2>/dev/null || echo 'no verdict')"; \
 	    grep -qx 'SIGNOFF PASS' $(SIGNOFF_OUT)/$$level.verdict 2>/dev/null || failed=1; \

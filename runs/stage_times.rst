@@ -187,3 +187,26 @@ repair stage at 02:16, waited about 15 minutes for the slice's final views,
 and had its final stage, trims, GDS and views done by 02:43. Its sign-off starts after the slice's, so the
 whole run takes the slice's chain, the slice's sign-off and the block's
 sign-off one after the other.
+
+6 The End of the Run Reordered
+==============================
+
+In the run of section 5 the slice's sign-off ran on 10 jobs with the cores
+half used once the block's final stage had ended, and the block's sign-off
+then ran beside the project's own checks for their first 35 minutes. Its
+drc took 56 minutes after the window cuts (04:01 to 04:57, 402 windows on
+10 jobs), about 1.4 minutes a window. The Makefile (``make signoff``) now
+runs the own checks (``make final-checks``: flat timing, check-targets and
+the scan shift, one after another) beside the slice's sign-off, and the
+block's sign-off alone at the end on 14 jobs. At the measured rate the drc
+windows alone would take about 40 minutes on 14 jobs, so the block's
+sign-off should shorten by about 15 to 20 minutes. This is an estimate from
+the run of section 5, and no run has measured it yet.
+
+The slice's global-route stage with the clock cells locked (Slice Back End
+of the Frozen RTL, section 18) took about 40 minutes on 8 threads, beside a
+block route on 7 threads and short analysis runs, against 26.0 minutes in
+section 5. The difference was not looked into. The stage ended with one
+hold miss at FF instead of -3,010 ps in total, which should shorten the
+repair stage after the detailed route (1,711 cells and a 46-minute route in
+section 5).

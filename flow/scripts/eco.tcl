@@ -250,9 +250,14 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 # On the block the second route and the move of the mean-arrival register cost
 # the archive inputs about 24 ps of hold, so don't-touch inputs are delayed to
 # 25 ps. Their setup slack is about 200 ps.
+#
+# Flat timing of both levels read hold at two block input ports 4 to 8 ps
+# worse than the block's own sign-off did (First Flat Timing Run, section 9),
+# so a level may ask its input-port paths for more hold slack than the rest.
 set delay_cell   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set scan_target  5.0
 set touch_target 25.0
+set port_target  [expr {[info exists ::env(PORT_HOLD_TARGET)] ? $::env(PORT_HOLD_TARGET) : 0.0}]
 set hold_step    10.0
 set setup_step   25.0
 set leftovers {}
@@ -262,8 +267,12 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
     set iterm [sta::sta_to_db_pin $pin]
     set slack [sta::time_sta_ui [$path_end slack]]
     if {$iterm eq "NULL"} continue
+    set start [lindex [[$path_end path] pins] end]
+    set from_port [expr {[$start is_top_level_port] && ![sta::is_clock $start]}]
     if {[[$iterm getNet] isDoNotTouch]} {
         lappend leftovers [list $iterm $slack $touch_target]
+    } elseif {$from_port && $slack < $port_target} {
+        lappend leftovers [list $iterm $slack $port_target]
     } elseif {[string match */SI [get_full_name $pin]] && $slack < $scan_target} {
         lappend leftovers [list $iterm $slack $scan_target]
     }

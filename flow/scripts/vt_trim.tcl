@@ -235,12 +235,20 @@ path_slacks "vt_trim: setup trimmed,"
 # slice input). Walking back from each such endpoint along the input with the
 # least hold slack, the first cell that has a slower twin and at least 30 ps
 # of setup slack at its output takes the twin. The wires stay as routed.
+# Input-port paths are held to the level's port target, as in the repair
+# stage.
 set setup_floor 30.0
+set port_target [expr {[info exists ::env(PORT_HOLD_TARGET)] ? $::env(PORT_HOLD_TARGET) : 0.0}]
 set trimmed {}
 for {set round 1} {$round <= 4} {incr round} {
     set ends {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-        lappend ends [sta::sta_to_db_pin [$path_end pin]]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                          -slack_max [expr {max(0.0, $port_target)}]] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set start [lindex [[$path_end path] pins] end]
+        if {$slack < 0.0 || ([$start is_top_level_port] && ![sta::is_clock $start])} {
+            lappend ends [sta::sta_to_db_pin [$path_end pin]]
+        }
     }
     if {![llength $ends]} break
 

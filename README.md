@@ -20,9 +20,9 @@ The design is **not signed off**. One `make signoff` ran from a clean
 checkout of commit 0fc258a in one session (Stage Wall Times, section 5).
 The slice's sign-off failed on one check, clocks: the port register
 `u_build.raw_sensitivity1[69]`, behind the raw-data clock gate, is clocked
-67.7 ps after the mean at SS (limit 44.4 ps), because the gate's input wire
-and the gate's own delay put it out of reach of the final stage's clock
-trim (Slice Back End of the Frozen RTL, section 17). Every other slice check
+67.7 ps after the mean at SS (limit 44.4 ps), because the gate's branch
+turned late in the global-route stage, out of reach of the final stage's
+clock trim (Slice Back End of the Frozen RTL, sections 17 and 18). Every other slice check
 passed, with +9.5 ps of setup at SS and +3.0 ps of hold at FF. The block's
 sign-off of the same run passed 27 checks, drc, lvs and electrical among
 them, and failed only levels, because the slice's run failed. The run took
@@ -86,21 +86,28 @@ Each figure names the run and commit that produced it (records in `runs/`).
 Closed in the run of 0fc258a: the reset handshake (RTL fix, every listed
 run checks it), the block's archive input slew (electrical passes), the
 block's drc of the current grid, and every other check of both levels but
-the two below.
+those below.
 
 Open, each with its figure in `signoff/pending`:
 
 - Slice clocks: one port register behind the raw-data clock gate at
-  +67.7 ps of the mean (limit 44.4 ps). The gate's input net and the gate
-  itself are the cause; the clock trim stops at the gate.
-- Block levels: the block's sign-off reads the slice's, which did not pass.
-- Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
-  block input ports, which the block's own sign-off passes by a few ps.
+  +67.7 ps of the mean (limit 44.4 ps). The gate's registers turned late
+  inside the global-route stage, whose legalisations moved clock cells
+  and had their nets routed again. The stage now locks every clock cell,
+  and on the same tree the gate's registers end it at +25.1 ps instead of
+  +81.9 ps (Slice Back End of the Frozen RTL, section 18); the slice has
+  not yet been signed off with it.
 - Block levels: fails because the slice's sign-off failed; every other
   block check passes.
+- Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
+  block input ports, which the block's own sign-off passes by a few ps.
+  The block's repair stage and hold trim now keep 12 ps of hold on
+  input-port paths (`TOP_PORT_HOLD`); not yet run through flat timing.
 - The run takes 378 minutes against 330: the slice's chain, its sign-off
   and the block's sign-off (90 minutes, most of it drc) run one after the
-  other.
+  other. The own checks now run beside the slice's sign-off and the
+  block's sign-off alone on 14 jobs (Stage Wall Times, section 6); not yet
+  measured.
 
 ## Layout of the repository
 
@@ -142,11 +149,12 @@ both levels (`ci-flow`). Other targets: `make slice-cts`, `make slice-groute`,
 8 threads, the block on 7): the block is placed, clocked, routed and
 repaired on the slice's global-route views while the slice routes, and takes
 the final views at its final stage, which changes only threshold voltages.
-It runs `signoff run` on each level with `--record` (10 jobs each), the
-slice's beside the block's final stage and the hand-off views (`make views`:
-GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC in
-`build/views`), the block's beside the project's own checks; it fails unless
-both verdicts are SIGNOFF PASS. Each stage's wall time goes to
+It runs `signoff run` on each level with `--record`: the slice's on 10 jobs
+beside the block's final stage, the hand-off views (`make views`: GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF and SDC in `build/views`) and the
+project's own checks (`make final-checks`: flat timing, check-targets and
+the scan shift), then the block's alone on 14 jobs; it fails unless both
+verdicts are SIGNOFF PASS. Each stage's wall time goes to
 `build/stage_times.txt` (Stage Wall Times). It ran from end to end once,
 from a clean checkout of 0fc258a (Stage Wall Times, section 5), and its
 `make views` wrote every hand-off view with its checksum to
