@@ -244,3 +244,25 @@ arrival from which the port delays count moves by a few ps against the
 block's own session, where the slice views stand in. In the block's own
 session these paths hold by a few ps only (its worst hold at FF is +1.8
 ps), so that shift turns them negative. Not fixed in this run.
+
+10 Block with the Input-Port Hold Target
+========================================
+
+``make flat-timing`` ran on the final slice of section 9 and the block of
+Block Route and First Sign-Off Run, section 20, whose repair stage and hold
+trim keep 12 ps of hold on input-port paths. All four sessions pass:
+
+.. code-block:: text
+
+   corner WC mode func: worst setup 9.5 ps, worst hold 8.2 ps
+   corner BC mode func: worst setup 186.3 ps, worst hold 1.3 ps
+   corner WC mode shift: worst setup 300.1 ps, worst hold 0.5 ps
+   corner BC mode shift: worst setup 536.4 ps, worst hold 0.6 ps
+
+The worst hold path of both shift sessions and of the SS functional session
+is ``arc_in_data[285]`` into ``u_arc_hi_stage1/data_out[29]``, an archive
+input on a don't-touch net, at 0.5 ps (SS, shift) against 5.0 ps in the
+block's own session. The detector input of section 9 now holds. Since the
+archive input passes by half a picosecond only, the block's repair stage
+now delays don't-touch inputs to 35 ps instead of 25 ps. That change has
+not been run yet.

@@ -247,16 +247,17 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 # reads, as long as its setup slack covers the chain. insert_buffer crashed
 # naming its cell (signal 11 in makeNewInstName), so the chain is built in the
 # database. A fenced flop's chain stands just west of its fence, in its row.
-# On the block the second route and the move of the mean-arrival register cost
-# the archive inputs about 24 ps of hold, so don't-touch inputs are delayed to
-# 25 ps. Their setup slack is about 200 ps.
+# Don't-touch inputs are delayed to 35 ps. Delayed to 25 ps, the archive input
+# arc_in_data[285] kept 5.0 ps after the block's final stage on the final
+# slice views, and flat timing read it 4.5 ps worse again in shift mode
+# (First Flat Timing Run, section 10). Their setup slack is about 200 ps.
 #
 # Flat timing of both levels read hold at two block input ports 4 to 8 ps
 # worse than the block's own sign-off did (First Flat Timing Run, section 9),
 # so a level may ask its input-port paths for more hold slack than the rest.
 set delay_cell   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set scan_target  5.0
-set touch_target 25.0
+set touch_target 35.0
 set port_target  [expr {[info exists ::env(PORT_HOLD_TARGET)] ? $::env(PORT_HOLD_TARGET) : 0.0}]
 set hold_step    10.0
 set setup_step   25.0

@@ -102,7 +102,11 @@ Open, each with its figure in `signoff/pending`:
 - Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
   block input ports, which the block's own sign-off passes by a few ps.
   The block's repair stage and hold trim now keep 12 ps of hold on
-  input-port paths (`TOP_PORT_HOLD`); not yet run through flat timing.
+  input-port paths (`TOP_PORT_HOLD`). A block rerouted with it from the
+  run's global route passed flat timing in all four sessions, worst hold
+  +0.5 ps at an archive input in shift mode (First Flat Timing Run,
+  section 10), so don't-touch archive inputs are now delayed to 35 ps
+  instead of 25; that change has not been run.
 - The run takes 378 minutes against 330: the slice's chain, its sign-off
   and the block's sign-off (90 minutes, most of it drc) run one after the
   other. The own checks now run beside the slice's sign-off and the
