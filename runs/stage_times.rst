@@ -207,6 +207,10 @@ The slice's global-route stage with the clock cells locked (Slice Back End
 of the Frozen RTL, section 18) took about 40 minutes on 8 threads, beside a
 block route on 7 threads and short analysis runs, against 26.0 minutes in
 section 5. The difference was not looked into. The stage ended with one
-hold miss at FF instead of -3,010 ps in total, which should shorten the
-repair stage after the detailed route (1,711 cells and a 46-minute route in
-section 5).
+hold miss at FF instead of -3,010 ps in total. The repair stage after the
+detailed route then changed 198 cells instead of 1,711, but its route still
+took 46.1 minutes (46.2 in section 5), so the lock does not shorten the
+chain. By the figures of section 5 and the estimate above, the whole run
+would take about 350 minutes, still over the 330 allowed. The largest
+remaining step that could go is the repair stage's route, if that stage
+only swapped threshold voltages.

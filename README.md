@@ -95,7 +95,9 @@ Open, each with its figure in `signoff/pending`:
   inside the global-route stage, whose legalisations moved clock cells
   and had their nets routed again. The stage now locks every clock cell,
   and on the same tree the gate's registers end it at +25.1 ps instead of
-  +81.9 ps (Slice Back End of the Frozen RTL, section 18); the slice has
+  +81.9 ps, and read +37.8 ps (mean) and +51.9 ps (latest) on the
+  extracted route instead of +85.5 and +99.0, before the final stage's
+  clock trim (Slice Back End of the Frozen RTL, section 18). The slice has
   not yet been signed off with it.
 - Block levels: fails because the slice's sign-off failed; every other
   block check passes.
@@ -111,7 +113,9 @@ Open, each with its figure in `signoff/pending`:
   and the block's sign-off (90 minutes, most of it drc) run one after the
   other. The own checks now run beside the slice's sign-off and the
   block's sign-off alone on 14 jobs (Stage Wall Times, section 6); not yet
-  measured.
+  measured. By that section's estimate the run still takes about 350
+  minutes. The slice's repair stage after the detailed route spends 46
+  minutes on its route even when it changes only 198 cells.
 
 ## Layout of the repository
 
