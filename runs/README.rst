@@ -110,6 +110,8 @@ block  groute       484 x 403   -145.4        -0.213      +3.3    0         -   
 block  route        484 x 403   +52.3         0.0         -12.9   -         0      -            block_route.rst
 block  final        484 x 403   +54.5         0.0         +1.8    -         0      -            block_route.rst
 slice  groute       221 x 197   +8.4          0.0         -23.4   0         -      23,250       slice_freeze.rst
+slice  route        221 x 197   -12.7         -0.111      -13.4   -         0      -            slice_freeze.rst
+slice  final        221 x 197   +10.6         0.0         +4.2    -         0      -            slice_freeze.rst
 block  final        484 x 403   +54.3         0.0         +1.3    -         0      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
@@ -162,9 +164,10 @@ block_route.rst section 17 on that slice's global-route views (flow of
 route row is extracted before the repair stage, and its final row is after
 the final stage's trims on the final views. The five slice and five block
 rows after them are the make signoff of commit 0fc258a (slice_freeze.rst
-section 17, block_route.rst section 19). The last slice row is that slice's
+section 17, block_route.rst section 19). The last three slice rows are that slice's
 global-route stage run again from its tree with the clock cells locked
-(slice_freeze.rst section 18). The last block row is the block of
+(slice_freeze.rst section 18), then its extracted route before the repair
+stage and its final database after the trims. The last block row is the block of
 block_route.rst section 19 routed and repaired again from its global route
 with the input-port hold target (section 20), after its final stage and
 trims.

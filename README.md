@@ -97,8 +97,9 @@ Open, each with its figure in `signoff/pending`:
   and on the same tree the gate's registers end it at +25.1 ps instead of
   +81.9 ps, and read +37.8 ps (mean) and +51.9 ps (latest) on the
   extracted route instead of +85.5 and +99.0, before the final stage's
-  clock trim (Slice Back End of the Frozen RTL, section 18). The slice has
-  not yet been signed off with it.
+  clock trim, after which every `clk` port register stands within 40 ps
+  of the mean at SS and FF (Slice Back End of the Frozen RTL, section 18).
+  The slice has not yet been signed off with it.
 - Block levels: fails because the slice's sign-off failed; every other
   block check passes.
 - Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
