@@ -17,30 +17,30 @@ machine with the slice on 8 threads and the block on 7, side by side. The
 slice's placement, tree and synthesis times are from the trial slice of
 section 13, on 4 threads beside the same runs.
 
-=========================  =======  ========  ===============================================
-Stage                      Threads  Minutes   Note
-=========================  =======  ========  ===============================================
-slice synthesis            4        3.4       trial slice
-slice floorplan, grid      4        2.2       trial slice
-slice scan                 4        0.2       trial slice
-slice placement            4        20.1      trial slice
-slice tree                 4        14.5      trial slice
-slice global route         8        87.8      repair on the live estimate, hold repair stalled
-slice global route         4        29.1      trial slice, repair on the read-back estimate
-slice detailed route       8        91.6      13 passes, clean
-slice final                8        7.1       fill, netlists, extraction
-slice views                8        9.0       abstract and three timing views
+=========================  =======  ==========  ===============================================================
+Stage                      Threads  Minutes     Note
+=========================  =======  ==========  ===============================================================
+slice synthesis            4        3.4         trial slice
+slice floorplan, grid      4        2.2         trial slice
+slice scan                 4        0.2         trial slice
+slice placement            4        20.1        trial slice
+slice tree                 4        14.5        trial slice
+slice global route         8        87.8        repair on the live estimate, hold repair stalled
+slice global route         4        29.1        trial slice, repair on the read-back estimate
+slice detailed route       8        91.6        13 passes, clean
+slice final                8        7.1         fill, netlists, extraction
+slice views                8        9.0         abstract and three timing views
 slice GDS                  1        0.4
-slice tree-stage views     8        2.5       abstract and two timing views
+slice tree-stage views     8        2.5         abstract and two timing views
 block floorplan            7        0.2
 block grid                 7        2.8
 block scan                 7        0.2
 block placement            7        1.0 to 1.7
 block tree                 7        3.2 to 3.8
-block global route         7        20.8      repair on the live estimate
-block global route         7        7.9       repair on the read-back estimate
-block detailed route       7        55        earlier block (Block Route and First Sign-Off Run, section 11)
-=========================  =======  ========  ===============================================
+block global route         7        20.8        repair on the live estimate
+block global route         7        7.9         repair on the read-back estimate
+block detailed route       7        55          earlier block (Block Route and First Sign-Off Run, section 11)
+=========================  =======  ==========  ===============================================================
 
 2 The Chain of make signoff
 ===========================
