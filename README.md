@@ -99,7 +99,8 @@ Open, each with its figure in `signoff/pending`:
   extracted route instead of +85.5 and +99.0, before the final stage's
   clock trim, after which every `clk` port register stands within 40 ps
   of the mean at SS and FF (Slice Back End of the Frozen RTL, section 18).
-  The slice has not yet been signed off with it.
+  `signoff run --only clocks,slack` on that slice passes both; the whole
+  sign-off has not been run on it.
 - Block levels: fails because the slice's sign-off failed; every other
   block check passes.
 - Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
