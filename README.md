@@ -88,7 +88,9 @@ run checks it), the block's archive input slew (electrical passes), the
 block's drc of the current grid, and every other check of both levels but
 those below.
 
-Open, each with its figure in `signoff/pending`:
+Open after that run. Flat timing keeps its row in `signoff/pending`; the
+rows for the slice's clocks and the block's levels were removed once a
+slice rebuilt with the fix below passed sign-off's clocks check:
 
 - Slice clocks: one port register behind the raw-data clock gate at
   +67.7 ps of the mean (limit 44.4 ps). The gate's registers turned late
