@@ -93,10 +93,9 @@ reason = "the window command, address and write data are held while request is h
 [[crossing]]
 scheme = "qualified"
 from   = ["u_station.u_window.result", "u_station.u_window.result_data"]
-to     = ["u_station.answer_error", "u_station.answer_code", "u_station.window_data",
-          "u_station.g_data*.u_gate.u_cell"]
+to     = ["u_station.answer_error", "u_station.answer_code", "u_station.window_data"]
 modes  = ["func"]
-reason = "the result and read data are held while acknowledge is high, and the ring hop takes them, through the data lane clock gates for a read, only in the state that waits for the synchronized acknowledge"
+reason = "the core end changes the result and read data only when it takes a request, and the ring hop raises the next request only after it has seen acknowledge low; the ring hop takes the result while it waits for the synchronized acknowledge, and the read data once that acknowledge has fallen with no core reset seen"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -145,9 +145,13 @@ module mde_slice_station (
   wire         write_strobe;
   wire         read_back;
 
+  // The read data is taken only with an OK answer, once the acknowledge has
+  // fallen with no core reset seen. A core reset clears the acknowledge one
+  // clk cycle after it starts, and the crossing's maximum delay of one core
+  // period keeps core_reset_seen from rising later than the fall is seen.
   assign write_strobe = (state == STATE_EXECUTE) & local_command & (op == OP_WRITE);
-  assign read_back    = (state == STATE_CROSS) & acknowledge_seen & ~core_reset_seen
-                      & (crossing_result == RESULT_OK) & (payload == 16'd1);
+  assign read_back    = (state == STATE_RELEASE) & ~acknowledge_seen & ~core_reset_seen
+                      & ~answer_error & (payload == 16'd1);
 
   always @(posedge ring_clk) begin
     if (ring_rst)
@@ -282,7 +286,12 @@ module mde_slice_station (
           end
         end
         STATE_RELEASE: begin
-          if (~acknowledge_seen) begin
+          if (core_reset_seen) begin
+            header <= {OP_ERROR, 14'd0};
+            payload <= ERROR_RESET;
+            state <= STATE_SEND;
+          end
+          else if (~acknowledge_seen) begin
             header <= {answer_error ? OP_ERROR : OP_OK, 14'd0};
             if (answer_error)
               payload <= answer_code;

@@ -58,7 +58,8 @@ module mde_slice_station_window (
   // ===========================================================================
 
   // A request still high from before a core reset is not served. The core end
-  // waits for it to drop first.
+  // waits for it to drop first. The result has no reset, because the ring end
+  // may still take it behind an acknowledge that the reset has just cleared.
   reg  [1:0] state;
   reg        armed;
   wire       take;
@@ -75,7 +76,6 @@ module mde_slice_station_window (
       state <= STATE_IDLE;
       armed <= 1'b0;
       acknowledge <= 1'b0;
-      result <= RESULT_OK;
     end
     else begin
       case (state)
