@@ -102,6 +102,8 @@ joint, which the chip's timing must then show.
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each can be
 asserted and released at any time, alone or together. Both clocks must run
 while a reset is asserted, because all flip-flops use a synchronous reset.
+``ring_clk`` may stop while no reset is asserted. The core runs on, and the
+ring continues when ``ring_clk`` restarts.
 The minimum lengths below are derived in Vellum-MDE Specification,
 section 4.3, and the effect of each reset alone is given in section 4.2
 there.

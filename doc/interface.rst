@@ -272,12 +272,19 @@ Frame                  Outcome                                              Repo
 =====================  ===================================================  =================
 Count, malformed       No build and no output, its tile bank is freed       count_malformed,
                                                                             FRAMES_DROPPED
-Count, no calibration  Taken while CAL_VALID is not 4'hF and dropped        count_no_cal,
+Count, no calibration  Taken while CAL_VALID is not 4'hF and dropped        count_no_cal and
                        without a tile bank                                  FRAMES_DROPPED
-Plane p, malformed     Words already written stay in the memory,            cal_malformed
-                       CAL_VALID[p] stays clear
+                                                                            only, also when
+                                                                            malformed
+Plane p, malformed     Every beat taken in the plane is written, the one    cal_malformed
+                       that ends it malformed included, and stays in the
+                       memory. CAL_VALID[p] stays clear
 Undefined kind         Taken and dropped                                    kind_error
 =====================  ===================================================  =================
+
+kind_error, count_no_cal and the count of a frame dropped for missing
+calibration are made when its first beat is taken, the other reports when the
+frame ends.
 
 4.6 Calibration state
 ---------------------
@@ -421,6 +428,9 @@ read, the value written for a write, or the error code. A write to a read-only
 register is ignored and answered OK. Messages do not overtake one another.
 Responses therefore leave ``ring_out`` in the order in which their commands
 entered ``ring_in``. The master may have several messages on the ring at once.
+On an otherwise idle ring, with ``ring_out_ready`` high and no copy crossing, a
+response leaves ``ring_out`` at most 32 ``ring_clk`` cycles after the command's
+last word entered ``ring_in``, at the nominal clocks.
 
 The error codes are listed below.
 
@@ -517,7 +527,8 @@ at once. The write is answered once the committed set has been copied. The
 rules below complete the behaviour.
 
 * COMMIT reads 1 while a copy is crossing, the full copy after either reset
-  included, and from a COMMIT write until its set has reached the core. Once
+  included, from a COMMIT write until its set has reached the core, and while
+  the core is in reset. Once
   both domains are out of reset, a crossing takes at most 32 ``ring_clk``
   cycles at the nominal clocks.
 * A COMMIT written while a copy is crossing waits in the station, with
@@ -545,7 +556,8 @@ FRAMES_OUT counts a frame when its pixel 1023 has been taken. FRAMES_DROPPED
 counts dropped count frames only.
 
 A write of 1 to a sticky bit clears it in the core, where the clear is
-applied with the next handshake. A read may return the old bit until a
+applied with the next handshake, at most 32 ``ring_clk`` cycles after the
+write is answered, at the nominal clocks. A read may return the old bit until a
 snapshot taken after the clear has arrived. An event in the cycle in which
 the clear is applied, or later, sets the bit again, and the event wins.
 
@@ -567,15 +579,16 @@ Any other address is answered ERROR with code 3.
 =========  ============  ======  =====  =================================================
 Addr       Name          Access  Reset  Content
 =========  ============  ======  =====  =================================================
-0x00       SLICE_STATUS  RO             [0] busy (build or sweeps), [1] core in reset,
-                                        [3:2] phase (0 idle, 1 build, 2 sweeps),
-                                        [15:4] 0
+0x00       SLICE_STATUS  RO             [0] busy, 1 when the phase in [3:2] is not 0,
+                                        [1] core in reset, [3:2] phase (0 idle,
+                                        1 build, 2 sweeps), [15:4] 0
 0x01       WIN_ADDR      RW      0      [11:8] memory code, [7:0] local address,
                                         [15:12] 0
 0x02-0x09  WIN_DATA0..7  RW      0      Lane k holds bits [16k+15:16k] of the window
                                         word
 0x0A       WIN_CMD       WO      0      1 read the memory word into WIN_DATA, 2 write
-                                        WIN_DATA to the memory, other values no access.
+                                        WIN_DATA to the memory. Other values make no
+                                        access, do not cross and are answered OK.
                                         Reads 0
 =========  ============  ======  =====  =================================================
 

@@ -72,6 +72,9 @@ func    888.8 ps  4.0 ns         Normal operation, ring_clk asynchronous
 shift   10.0 ns   10.0 ns        Scan shift at 100 MHz on both clock ports
 ======  ========  =============  ==========================================
 
+The function, the reset minimums and the 32-cycle bounds hold at the func
+periods.
+
 Clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. Setup
 and hold are signed off at SS (0.63 V, 100 C), and hold also at FF, with 5%
 OCV.
@@ -148,7 +151,9 @@ Archive stages           No reset                      No reset
 =======================  ============================  ============================
 
 Both resets together start the engine as from power-up, with the default
-configuration in the core once both have ended. The archive stages carry no
+configuration in the core once both have ended. A core that leaves reset
+before the ring runs with the defaults until the full copy after the ring
+reset. The archive stages carry no
 reset, because the bus belongs to the neighboring engine, and they flush
 within four cycles.
 
@@ -182,8 +187,7 @@ crossings idle. That end sees it through a two-flop synchronizer on ``clk``
 fed from the ring reset register in the top, with no distribution register
 on the way, and the ring column already covers it at the nominal periods. It
 needs the ring reset to span two ``clk`` edges, which 8 ``ring_clk`` cycles
-do whenever ``clk`` runs at more than a quarter of the ``ring_clk``
-frequency. When both resets are asserted together, each must meet its
+do at the func periods. When both resets are asserted together, each must meet its
 minimum.
 
 5 Data Flow
@@ -351,6 +355,9 @@ conditions in its row hold.
 Step     Condition and action
 =======  ============================================================
 Fill     A tile bank is free. The 1,024 beats are written into it.
+         Count frames fill the tile banks in turn, bank 0 first after a
+         core reset, and the bank of a malformed frame is filled again by
+         the next.
 Build    The bank is full and the previous frame's sweeps are done. No
          calibration plane can be in progress then, because a plane is
          taken only once no count frame waits for its build. All four
@@ -358,7 +365,9 @@ Build    The bank is full and the previous frame's sweeps are done. No
 Sweeps   The build is done and the previous frame's drain has finished.
 Drain    The sweeps are done. The map coefficients and the threshold are
          copied at this start. The drain ends, and frees the bank, when
-         its last map word has entered the eight-word output queue.
+         its last map word has entered the output queue, which holds
+         eight words behind the port register, so up to nine words of
+         the frame are not yet taken.
 =======  ============================================================
 
 A configuration therefore takes effect in two places. LAMBDA applies from
