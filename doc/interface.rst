@@ -637,8 +637,12 @@ Estimates, red pixel    x0 [20:0], x1 [41:21], x2 [62:42], [63] 0. Black
 A write to WIN_CMD crosses into the core, and the station holds ``ready`` low
 until the response has been sent. The core end takes the request two or three
 ``clk`` cycles after the station raises it and makes one access attempt in the
-cycle after that, the access cycle. The cases below are tested in the order
-given, and the first that holds decides the outcome.
+cycle after that, the access cycle. The command crosses until the station,
+having taken the core end's answer, sees its acknowledge fall, and the
+response starts at that edge. A core reset that the station sees before then
+gives ERROR 2, also when the core end has already answered. The cases
+below are tested in the order given, and the first that holds decides the
+outcome.
 
 ==========  ===========================================  ========  ============================
 Case        Condition                                    Response  Effect

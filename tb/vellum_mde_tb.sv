@@ -700,6 +700,15 @@ module vellum_mde_tb;
     return $sformatf("%s 0x%04h", slice_name(hop), address);
   endfunction
 
+  function automatic string operation_name(logic [1:0] op);
+    case (op)
+      OP_WRITE: return "write";
+      OP_READ:  return "read";
+      OP_OK:    return "OK";
+      default:  return "ERROR";
+    endcase
+  endfunction
+
   function automatic void check_response(ring_note_t message, logic [47:0] response);
     logic [15:0] header;
     logic [15:0] echo;
@@ -1560,7 +1569,8 @@ module vellum_mde_tb;
   endtask
 
   // Cycles from the last word of a message taken at ring_in to its response.
-  task automatic command_latency(logic [15:0] header, logic [15:0] address, logic [15:0] data, output longint latency);
+  task automatic command_latency(logic [15:0] header, logic [15:0] address, logic [15:0] data, output longint latency,
+                                 output logic [47:0] response);
     longint base;
     longint taken_cycle;
     ring_results.delete();
@@ -1570,8 +1580,97 @@ module vellum_mde_tb;
     wait_command_taken(base, 1'b0, 0);
     taken_cycle = cycle;
     ring_sync();
-    latency = ring_result_cycles.size() != 0 ? ring_result_cycles[0] - taken_cycle : 0;
-    void'(take_result());
+    latency  = ring_result_cycles.size() != 0 ? ring_result_cycles[0] - taken_cycle : 0;
+    response = take_result();
+  endtask
+
+  // An idle NW window write of the complement of a calibration 2 word, cut by
+  // a core reset at the given offset, then read back. Lanes 0 and 7 are set
+  // to a third value before the read, so a read that loads nothing is seen.
+  task automatic window_write_lands(int offset, int address, output bit landed);
+    logic [127:0] word;
+    logic [47:0]  response;
+    logic [15:0]  lane_first;
+    logic [15:0]  lane_last;
+    longint       base;
+    word = beats_one[2 * FRAME_BEATS + global_index(1, address)][127:0];
+    post_window_load(1, 2, address, ~word);
+    ring_sync();
+    ring_results.delete();
+    ring_result_cycles.delete();
+    base = ring_taken;
+    post_raw({OP_WRITE, 10'd1, 4'h0}, REG_WIN_CMD, 16'd2);
+    wait_command_taken(base, 1'b0, offset);
+    apply_reset(1'b1, 1'b0);
+
+    post_write(1, REG_WIN_DATA, word[15:0] ^ 16'h00FF);
+    post_write(1, REG_WIN_DATA + 16'd7, word[127:112] ^ 16'h00FF);
+    post_write(1, REG_WIN_CMD, 16'd1);
+    post_raw({OP_READ, 10'd1, 4'h0}, REG_WIN_DATA, 16'h0);
+    post_raw({OP_READ, 10'd1, 4'h0}, REG_WIN_DATA + 16'd7, 16'h0);
+    ring_sync();
+    response   = take_result();
+    lane_first = take_value();
+    lane_last  = take_value();
+    landed     = {lane_first, lane_last} === ~{word[15:0], word[127:112]};
+    if (!landed && {lane_first, lane_last} !== {word[15:0], word[127:112]})
+      error($sformatf("idle window write with a core reset at offset %0d: read back %04h %04h, expected %04h %04h %s",
+                      offset, lane_first, lane_last, word[15:0], word[127:112],
+                      $sformatf("or %04h %04h", ~word[15:0], ~word[127:112])));
+    if (!(response[47:46] == OP_ERROR && response[15:0] == CODE_RESET) && !(response[47:46] == OP_OK && landed))
+      error($sformatf("idle window write with a core reset at offset %0d: answer %0d code %0d, written %0d", offset,
+                      response[47:46], response[15:0], landed));
+  endtask
+
+  // A NW window command (1 read, 2 write) while the slice builds a count
+  // frame, cut by a core reset at the given offset. The calibration word must
+  // be unchanged and WIN_DATA must hold the complement loaded before it. When
+  // timed, a refused command without a reset is timed first.
+  task automatic refused_window_offset(int command, int offset, int memory, int address, bit all_lanes, bit timed,
+                                       output longint latency);
+    logic [127:0] word;
+    logic [47:0]  response;
+    longint       base;
+    int           errors_before;
+    string        kind;
+    string        what;
+    kind = command == 1 ? "read" : "write";
+    what = $sformatf("window %s in a build with a core reset at offset %0d", kind, offset);
+    word = beats_one[memory * FRAME_BEATS + global_index(1, address)][127:0];
+
+    // planes and a count frame, the window loaded meanwhile
+    send_planes();
+    send_frame(1, 0);
+    post_window_load(1, memory, address, ~word);
+    ring_sync();
+    wait_detector_idle("planes and frame");
+    latency = 0;
+    if (timed) begin
+      command_latency({OP_WRITE, 10'd1, 4'h0}, REG_WIN_CMD, 16'(command), latency, response);
+      if (response[47:46] != OP_ERROR || response[15:0] != CODE_BUSY)
+        error($sformatf("window %s in a build: answer %0d code %0d, expected ERROR 1", kind, response[47:46],
+                        response[15:0]));
+    end
+
+    // the command, with the build shown running just before it
+    errors_before = error_count;
+    ring_results.delete();
+    ring_result_cycles.delete();
+    base = ring_taken + 3;
+    post_expect(1, REG_SLICE_STATUS, 16'h0005);
+    post_raw({OP_WRITE, 10'd1, 4'h0}, REG_WIN_CMD, 16'(command));
+    wait_command_taken(base, 1'b0, offset);
+    apply_reset(1'b1, 1'b0);
+
+    // WIN_DATA untouched, then the word read with the slice idle
+    post_window_expect(1, ~word, all_lanes);
+    post_window_check(1, memory, address, word, 1'b0, all_lanes);
+    ring_sync();
+    response = take_result();
+    if (response[47:46] != OP_ERROR || !(response[15:0] == CODE_RESET || response[15:0] == CODE_BUSY))
+      error($sformatf("%s: answer %s %04h, expected ERROR 2 or ERROR 1", what, operation_name(response[47:46]),
+                      response[15:0]));
+    if (error_count != errors_before) note($sformatf("%s, memory %0d address %02h", what, memory, address));
   endtask
 
   initial begin : reset_crossing
@@ -1581,6 +1680,20 @@ module vellum_mde_tb;
     int          ring_frames;
     int          window_core_span;
     int          window_ring_span;
+    int          busy_lead;
+    int          busy_span;
+    int          busy_first;
+    int          busy_last;
+    int          low;
+    int          high;
+    int          middle;
+    bit          landed;
+    bit          landed_late;
+    longint      served_read_cycles;
+    longint      served_write_cycles;
+    longint      served_cycles;
+    longint      busy_cycles;
+    string       kind;
     int          frame;
     int          hop;
     int          address;
@@ -1606,12 +1719,16 @@ module vellum_mde_tb;
       ring_frames      = 12;
       window_core_span = 80;
       window_ring_span = 18;
+      busy_lead        = 1;
+      busy_span        = 8;
       void'($value$plusargs("core_span=%d", core_span));
       void'($value$plusargs("core_frames=%d", core_frames));
       void'($value$plusargs("ring_span=%d", ring_span));
       void'($value$plusargs("ring_frames=%d", ring_frames));
       void'($value$plusargs("window_core_span=%d", window_core_span));
       void'($value$plusargs("window_ring_span=%d", window_ring_span));
+      void'($value$plusargs("busy_lead=%d", busy_lead));
+      void'($value$plusargs("busy_span=%d", busy_span));
       load_case("workload");
       power_up();
       apply_config(1);
@@ -1623,8 +1740,14 @@ module vellum_mde_tb;
       // long as its answer comes later than that of a plain register read of
       // the same station. Half the plain read's latency is allowed for the
       // way in, and 4 ring cycles for the top station to execute the COMMIT.
-      command_latency({OP_READ, 10'd1, 4'h0}, REG_WIN_ADDR, 16'h0, plain_cycles);
-      command_latency({OP_WRITE, 10'd1, 4'h0}, REG_WIN_CMD, 16'd1, window_cycles);
+      command_latency({OP_READ, 10'd1, 4'h0}, REG_WIN_ADDR, 16'h0, plain_cycles, response);
+      command_latency({OP_WRITE, 10'd1, 4'h0}, REG_WIN_CMD, 16'd1, window_cycles, response);
+      if (response[47:46] != OP_OK)
+        error($sformatf("idle window read: answer %0d code %0d", response[47:46], response[15:0]));
+      command_latency({OP_WRITE, 10'd1, 4'h0}, REG_WIN_CMD, 16'd2, served_write_cycles, response);
+      if (response[47:46] != OP_OK)
+        error($sformatf("idle window write: answer %0d code %0d", response[47:46], response[15:0]));
+      served_read_cycles = window_cycles;
       ring_results.delete();
       ring_result_cycles.delete();
       post_raw({OP_WRITE, 10'd0, 4'h0}, REG_COMMIT, 16'h1);
@@ -1749,6 +1872,52 @@ module vellum_mde_tb;
         previous = word;
         if (offset % 4 == 3)
           expect_status(8'h00, 16'h0, 16'h0, $sformatf("core reset at window offset %0d", offset), released);
+      end
+
+      // Access boundary: the first offset at which a core reset no longer
+      // stops an idle window write. A refused command is answered as late as
+      // a served one, so the core end decides it at the same access.
+      window_write_lands(0, 8'h00, landed);
+      window_write_lands(int'(window_cycles), 8'h01, landed_late);
+      if (landed || !landed_late)
+        error($sformatf("no access boundary: idle window write landed %0d with a core reset at offset 0, %0d at %0d",
+                        landed, landed_late, window_cycles));
+      low     = 0;
+      high    = int'(window_cycles);
+      address = 8'h02;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        window_write_lands(middle, address, landed);
+        address++;
+        if (landed)
+          high = middle;
+        else
+          low = middle;
+      end
+      busy_first = high - busy_lead;
+      busy_last  = busy_first + busy_span - 1;
+      note($sformatf("window access boundary at offset %0d, refused commands swept from %0d to %0d", high, busy_first,
+                     busy_last));
+      if (busy_first > high - 1 || busy_last < high + 6 || busy_first < 0)
+        error($sformatf("busy sweep %0d to %0d does not cover offsets %0d to %0d around the access boundary",
+                        busy_first, busy_last, high - 1, high + 6));
+
+      // core reset in a window read, then a window write, refused in a build
+      for (int command = 1; command <= 2; command++) begin
+        kind = command == 1 ? "read" : "write";
+        for (int offset = busy_first; offset <= busy_last; offset++) begin
+          refused_window_offset(command, offset, command, 8'h10 * command + offset - busy_first,
+                                (offset - busy_first) % 4 == 3, offset == busy_first, busy_cycles);
+          if (offset == busy_first) begin
+            served_cycles = command == 1 ? served_read_cycles : served_write_cycles;
+            note($sformatf("window %s answered after %0d cycles when served, %0d when refused", kind, served_cycles,
+                           busy_cycles));
+            if (real'(busy_cycles - served_cycles) * clk_period < -RING_PERIOD ||
+                real'(busy_cycles - served_cycles) * clk_period > RING_PERIOD)
+              error($sformatf("refused window %s answered after %0d cycles, served after %0d", kind, busy_cycles,
+                              served_cycles));
+          end
+        end
       end
 
       // core reset in a COMMIT crossing: the core ends with the committed set
