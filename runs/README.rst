@@ -113,6 +113,15 @@ slice  groute       221 x 197   +8.4          0.0         -23.4   0         -   
 slice  route        221 x 197   -12.7         -0.111      -13.4   -         0      -            slice_freeze.rst
 slice  final        221 x 197   +10.6         0.0         +4.2    -         0      -            slice_freeze.rst
 block  final        484 x 403   +54.3         0.0         +1.3    -         0      -            block_route.rst
+slice  placement    221 x 197   -8.8          -0.0088     -       -         -      22,919       slice_freeze.rst
+slice  cts          221 x 197   +10.8         0.0         +4.1    -         -      -            slice_freeze.rst
+slice  groute       221 x 197   +23.3         0.0         +6.2    0         -      23,338       slice_freeze.rst
+slice  route        221 x 197   -15.1         -0.041      +8.5    -         0      23,338       slice_freeze.rst
+slice  final        221 x 197   +6.1          0.0         +5.5    -         0      23,342       slice_freeze.rst
+block  cts          484 x 403   +0.5          0.0         +7.2    -         -      -            block_route.rst
+block  groute       484 x 403   -138.0        -0.301      +4.5    0         -      -            block_route.rst
+block  route        484 x 403   +34.0         0.0         -7.2    -         0      -            block_route.rst
+block  final        484 x 403   +56.7         0.0         +2.1    -         0      -            block_route.rst
 =====  ===========  ==========  ============  ==========  ======  ========  =====  ===========  =========================
 
 The bench and mutant runs are recorded in mutants.rst, the power grids and
@@ -170,7 +179,12 @@ global-route stage run again from its tree with the clock cells locked
 stage and its final database after the trims. The last block row is the block of
 block_route.rst section 19 routed and repaired again from its global route
 with the input-port hold target (section 20), after its final stage and
-trims.
+trims. The last five slice rows are the slice rebuilt from synthesis on the
+RTL of afe8f96 (checkout of f40adad, slice_freeze.rst section 19), its
+final row as sign-off read it, and the last four block rows the block
+rebuilt beside it on that slice's global-route views (block_route.rst
+section 21); its global-route setup is from before the archive reroute, and
+its route row is extracted before the repair stage.
 
 2 Generated Files
 =================

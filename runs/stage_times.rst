@@ -214,3 +214,50 @@ chain. By the figures of section 5 and the estimate above, the whole run
 would take about 350 minutes, still over the 330 allowed. The largest
 remaining step that could go is the repair stage's route, if that stage
 only swapped threshold voltages.
+
+7 The Rebuild from the Mended Window Crossing
+=============================================
+
+Both levels were rebuilt from a clean checkout of f40adad (flow of afe8f96)
+in the order of ``make signoff``, but from separate make calls: the slice
+from synthesis to its sign-off, the block's chain started by hand once the
+slice's global route had ended, its final stage once the slice's views
+existed, and its sign-off after the slice's. Short testbench, probe and
+check runs of 2 to 4 threads ran beside them. The table below gives the
+times from ``build/stage_times.txt``.
+
+=========================  =======  ========  ===============================================
+Stage                      Threads  Minutes   Note
+=========================  =======  ========  ===============================================
+slice synthesis            4        2.2
+slice floorplan, grid      8        1.6
+slice scan                 8        0.2
+slice placement            8        10.7
+slice tree                 8        8.0
+slice global route         8        22.7      4,144 hold buffers, clock cells locked
+slice early views          8        3.1       abstract and two timing views, one at a time
+block floorplan, grid      7        3.1
+block scan, placement      7        1.5
+block tree                 7        3.5
+block global route         7        8.3       archive reroute
+slice route and repair     8        125.9     route clean after 22 passes, 79 minutes;
+                                              repair stage 346 cells, its route 36.1
+block route and repair     7        102.7     repair stage 1,078 cells, its route 45.4
+slice final                8        8.2       fill, netlists, extraction
+slice trims                8        8.1       14 clock buffers, 160 setup cells, 2 hold cells
+slice GDS                  1        0.4
+slice views                8        3.1       abstract and three timing views side by side
+block final                7        2.2
+block trims                7        3.2       20 hold cells
+block GDS                  1        0.7
+slice sign-off             10       44.5      ``--record``
+flat timing                4        5.5       beside the slice's sign-off
+=========================  =======  ========  ===============================================
+
+The slice's chain from the start of synthesis to its views took 190 minutes
+(22:45 to 01:55), and its sign-off ended 235 minutes into the run. The
+block's route and repair stage had ended 13 minutes before the slice's. Its
+final stage, trims and GDS were started 13 minutes after the slice's views,
+behind a separate run of sign-off's clocks check on the slice. The
+block's sign-off time is given in Block Route and First Sign-Off Run,
+section 21.

@@ -42,12 +42,18 @@ hold at FF.
 
 The RTL was frozen at commit 16a69f7, with the slice outline at 220.848 x
 196.56 um and the block at 483.744 x 403.12 um (1.2:1). A later RTL change
-names its reason in its commit. The one change since the freeze (commit
-395008e) gates `s_axis_det_tready`, `m_axis_map_tvalid` and the slice
-station's `ring_out_valid` with the reset register of their own logic,
-because the testbench run `reset_handshake` showed one transfer taken and
-lost at the edge at which that logic first samples its reset. Every listed
-testbench run now checks that rule (Vellum-MDE Testbench, section 11).
+names its reason in its commit. Two changes have been made since the
+freeze. Commit 395008e gates `s_axis_det_tready`, `m_axis_map_tvalid` and
+the slice station's `ring_out_valid` with the reset register of their own
+logic, because the testbench run `reset_handshake` showed one transfer taken
+and lost at the edge at which that logic first samples its reset. Every
+listed testbench run now checks that rule (Vellum-MDE Testbench, section
+11). Commit afe8f96 keeps the memory window's result through a core reset
+and has the slice station answer error 2 whenever it sees a core reset
+before the window's acknowledge falls, because a window command that the
+slice refused in its build was answered OK when a core reset followed the
+refusal. The run `reset_crossing` sweeps a core reset over such commands
+(Vellum-MDE Testbench, section 5).
 
 ## Status against the targets
 
