@@ -252,12 +252,18 @@ block trims                7        3.2       20 hold cells
 block GDS                  1        0.7
 slice sign-off             10       44.5      ``--record``
 flat timing                4        5.5       beside the slice's sign-off
+block sign-off             12       56.2      ``--record``, beside check-targets and a CI run
+own checks                 4        23.6      check-targets, beside the block's sign-off
 =========================  =======  ========  ===============================================
 
 The slice's chain from the start of synthesis to its views took 190 minutes
 (22:45 to 01:55), and its sign-off ended 235 minutes into the run. The
 block's route and repair stage had ended 13 minutes before the slice's. Its
 final stage, trims and GDS were started 13 minutes after the slice's views,
-behind a separate run of sign-off's clocks check on the slice. The
-block's sign-off time is given in Block Route and First Sign-Off Run,
-section 21.
+behind a separate run of sign-off's clocks check on the slice. The block's
+sign-off followed the slice's and ended 293 minutes into the run. The wait
+before the block's final stage was off the critical path, which is the
+slice's chain, the slice's sign-off and the block's sign-off (190, 45 and 56
+minutes). ``make signoff`` runs the same stages in the same order, so by
+these times it would take about 290 minutes, against the 330 allowed. It has
+not been run as one command on this RTL.

@@ -14,29 +14,21 @@ red-black sweeps that couple each pixel to its neighbors. The block
 former, a control-ring station and a four-stage pass-through of a 512-bit
 archive bus.
 
-![Final block: four mirrored slices around the spine and the archive channel (Block Route and First Sign-Off Run, section 19, `make top-picture` in the make signoff of 0fc258a)](runs/block_final.png)
+![Final block: four mirrored slices around the spine and the archive channel (Block Route and First Sign-Off Run, section 21, `make top-picture` in the rebuild of f40adad)](runs/block_final.png)
 
-The design is **not signed off**. One `make signoff` ran from a clean
-checkout of commit 0fc258a in one session (Stage Wall Times, section 5).
-The slice's sign-off failed on one check, clocks: the port register
-`u_build.raw_sensitivity1[69]`, behind the raw-data clock gate, is clocked
-67.7 ps after the mean at SS (limit 44.4 ps), because the gate's branch
-turned late in the global-route stage, out of reach of the final stage's
-clock trim (Slice Back End of the Frozen RTL, sections 17 and 18). Every other slice check
-passed, with +9.5 ps of setup at SS and +3.0 ps of hold at FF. The block's
-sign-off of the same run passed 27 checks, drc, lvs and electrical among
-them, and failed only levels, because the slice's run failed. The run took
-378 minutes, against the 330 allowed.
-
-The slice (220.848 x 196.56 um) and the block (483.744 x 403.12 um) were
-built by that run side by side. The block was placed, clocked, routed and
-repaired on the slice's global-route views and took the final views at its
-final stage, which changes only threshold voltages. Its archive channel
-buffers now stand as far east as their pin wires allow (Block Route and
-First Sign-Off Run, section 18), and its final stage's own extraction reads
-the worst slew at SS as 316.3 ps (limit 320 ps) on an archive stage-1 input
-(section 19). The block final reads +54.5 ps of setup at SS and +1.8 ps of
-hold at FF.
+The design is **not signed off**. The RTL changed after the last whole `make
+signoff` (commit afe8f96, see RTL freeze), and both levels were then rebuilt
+from a clean checkout of f40adad in one session, in the order of `make
+signoff` but from separate make calls ("the rebuild of f40adad", Stage Wall
+Times, section 7). The slice's sign-off passed 26 checks, with +6.1 ps of
+setup at SS and +5.5 ps of hold at FF, and failed two that the RTL change
+does not touch: clocks, with one port register 45.3 ps after the mean at FF
+(limit 44.4 ps), and electrical, with seven pins at 410 ps on the
+`scan_mode` port buffer's net (limit 320 ps) (Slice Back End of the Frozen
+RTL, section 19). The block's sign-off passed 28 checks, electrical, drc and
+lvs among them, and failed only levels, because the slice's failed. Flat
+timing of the two rebuilt levels passed in all four sessions, every slice
+port path within its budget.
 
 ## RTL freeze
 
@@ -58,74 +50,62 @@ refusal. The run `reset_crossing` sweeps a core reset over such commands
 ## Status against the targets
 
 Each figure names the run and commit that produced it (records in `runs/`).
-"The run of 0fc258a" is the `make signoff` of Stage Wall Times, section 5.
+"The rebuild of f40adad" is the run of Stage Wall Times, section 7, and "the
+run of 0fc258a" the whole `make signoff` of section 5 there, on the RTL
+before afe8f96.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Frame interval at M = 6 | at most 8,192 cycles | 8,034 cycles | bench `test=workload` in the slice sign-off of the run of 0fc258a |
+| Frame interval at M = 6 | at most 8,192 cycles | 8,034 cycles | bench `test=workload` in the slice sign-off of the rebuild of f40adad |
 | Frame cycles x M | at most 49,152 | 48,204 | same run |
 | Schedule for M = 5 to 8 | within 49,152 / M | 9,666 / 8,028 / 6,820 / 5,978 | `model/schedule_sim.py` |
-| Bench | every run passes, 40 s in all | 16 of 16 bench items pass (twelve runs, RTL and netlists) | slice sign-off of the run of 0fc258a; `signoff run --only bench` on f685192 |
-| Coverage | 90% of lines and branches | passes at both levels | `make function` on a81b201; slice sign-off of the run of 0fc258a |
-| Mutants | 85% of 30, 70% of 20 in control | slice draw 27 of 30 and 15 of 20 (survivor 104 now caught, 107 proved equivalent); block draw passes | slice sign-off of the run of 0fc258a; `make function` on a81b201 (Mutant Runs) |
-| Slice cells | 26,000 planned (sign-off allows 1.5 x 52,000) | 74,009 at synthesis | slice sign-off of the run of 0fc258a (`size` passes) |
-| Slice after clock tree | setup and hold met | +11.2 ps setup (SS), +5.7 ps hold (FF) | run of 0fc258a (Slice Back End of the Frozen RTL, section 17) |
-| Slice global route | no overflow | 0 overflow; +9.4 ps setup (SS), -30.1 ps hold (FF) left at the raw-data clock gate's registers | same |
-| Slice detailed route | no violation | 0 after 17 passes; the repair stage (695 hold buffers, 1,711 cells) routed clean in 46 minutes | same |
-| Slice final (SS / FF) | setup and hold met | setup +9.5 ps, hold +3.0 ps at sign-off | slice sign-off of the run of 0fc258a |
-| Slice port-register skew | 44.4 ps of the mean | **missed**: `u_build.raw_sensitivity1[69]` at +67.7 ps (SS), +72.7 (TT), +73.3 (FF); 514 of 515 within | same |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed, failed clocks only (drc, lvs, electrical, slack, ir, gatesim, mutants among those passed) | `signoff run signoff/mde_slice.toml --record` in the run of 0fc258a |
-| Block final (SS / FF) | setup and hold met | setup +54.5 / +185.0 ps, hold +6.9 / +1.8 ps after the trims; 0 routing violations | block of Block Route and First Sign-Off Run, section 19 |
-| Archive input slew | 0.32 ns, every archive wire within the 235 um of the stage-4 outputs | 316.3 ps worst at SS in the final stage's extraction; buffer wires over 215 um 264 -> 74 at global route | same (sections 18 and 19) |
-| Block sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed (electrical with no slew miss, slack +53.6 ps setup and +0.6 ps hold, clocks, drc on 402 of 2,009 windows, lvs, ir, gatesim, mutants, goals among them), failed levels only, because the slice's run failed | `signoff run signoff/vellum_mde.toml --record` in the run of 0fc258a |
-| Flat timing | no slice port path worse than its budget | every slice port path within budget (smallest margin 35.3 ps, `u_slice_nw/scan_in[2]`); functional sessions pass; shift sessions fail on hold at two block ports (-1.2 ps SS, -3.4 ps FF) | `make flat-timing` in the run of 0fc258a (First Flat Timing Run, section 9) |
-| Slice utilization | 54% final | 53.84% (cells 12,067 um2, SRAMs 11,236 um2, core 43,282 um2) | `make check-targets` in the run of 0fc258a |
+| Bench | every run passes, 40 s in all | 16 of 16 bench items pass, and gatesim 24 of 24 (twelve runs on both netlists); 35.1 s of simulation at a load of 4 to 5, 39.3 s at a load of 10 | slice sign-off of the rebuild of f40adad; `signoff run --only bench` and `make function` on f40adad |
+| Coverage | 90% of lines and branches | slice 100% of lines, 99.08% of branches; passes at both levels | slice sign-off of the rebuild of f40adad; `make function` on f40adad |
+| Mutants | 85% of 30, 70% of 20 in control | slice draw 27 of 30 and 15 of 20; block draw 26 of 30 and 18 of 20 | slice sign-off of the rebuild of f40adad; `make function` on f40adad |
+| Slice cells | 26,000 planned (sign-off allows 1.5 x 52,000) | 74,049 at synthesis, 69,721 counted by sign-off | slice sign-off of the rebuild of f40adad (`size` passes) |
+| Slice after clock tree | setup and hold met | +10.8 ps setup (SS), +4.1 ps hold (FF) | rebuild of f40adad (Slice Back End of the Frozen RTL, section 19) |
+| Slice global route | no overflow | 0 overflow; +23.3 ps setup (SS), +6.2 ps hold (FF) | same |
+| Slice detailed route | no violation | 0 after 22 passes; the repair stage (346 cells) routed clean in 36 minutes | same |
+| Slice final (SS / FF) | setup and hold met | setup +6.1 ps, hold +5.5 ps at sign-off | slice sign-off of the rebuild of f40adad |
+| Slice port-register skew | 44.4 ps of the mean | **missed**: `u_build.g_operand[4].operand_b[8]` at +45.3 ps (FF); 514 of 515 within | same |
+| Slice slew | 320 ps | **missed**: 7 pins on the `scan_mode` port buffer's net, worst 410 ps | same |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed (drc, lvs, slack, ir, gatesim, mutants, crossings among them), failed clocks and electrical | `signoff run signoff/mde_slice.toml --record` in the rebuild of f40adad |
+| Block final (SS / FF) | setup and hold met | setup +56.7 ps, hold +2.1 ps after the trims; 0 routing violations | block of Block Route and First Sign-Off Run, section 21 |
+| Archive input slew | 0.32 ns | no slew miss in the block's electrical check | block sign-off of the rebuild of f40adad |
+| Block sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed (electrical, slack +57.5 ps setup and +2.1 ps hold, clocks, drc, lvs, ir, gatesim, mutants, goals among them), failed levels only, because the slice's run failed | `signoff run signoff/vellum_mde.toml --record` in the rebuild of f40adad |
+| Flat timing | no slice port path worse than its budget | all four sessions pass; smallest margin 27.6 ps (`u_slice_nw/scan_in[0]`, SS); worst hold +2.1 ps (FF, func), +3.2 ps (FF, shift) | `make flat-timing` in the rebuild of f40adad (Slice Back End of the Frozen RTL, section 19.4) |
+| Slice utilization | 54% final | 53.93% (cells 12,106 um2, SRAMs 11,236 um2, core 43,282 um2) | `make check-targets` in the rebuild of f40adad |
 | Channel, outline | at most 12 um, 1.2:1 | 10 um; 483.744 x 403.12 um (1.2:1) | same |
-| SLVT share | at most 28% | slice 1.46%, block 1.29%, whole design 1.44% | same |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.58% VDD and 0.57% VSS, block 0.50% VDD | same |
-| Port-register skew, block | 44.4 ps at the slice ports; archive stages within 30 ps of the mean | block registers at the slice ports -25.8 to +10.6 ps; archive stages -14.1 to +25.3 ps at SS | same |
-| Scan chains, reset | every chain shifts; no control output unknown | `make scan-sim` passes (slice and block chains on the final netlists); `make reset-sim` passes for each reset and both | same run |
-| make signoff in one session | under 5 h 30 min | **378 minutes**: slice chain 231, slice sign-off 54, block sign-off 90 (of which drc most), one after the other | Stage Wall Times, section 5 |
+| SLVT share | at most 28% | slice 1.38%, block 1.29%, whole design 1.37% | same |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.56% VDD and 0.61% VSS, block 0.50% VDD and 0.53% VSS, sums 1.06% and 1.14% | same |
+| Port-register skew, block | 44.4 ps at the slice ports; archive stages within 30 ps of the mean | archive stages -21.2 to +26.7 ps at SS; sign-off's clocks check passes | same; block sign-off of the rebuild of f40adad |
+| Scan chains, reset | every chain shifts; no control output unknown | `make reset-sim` passes for each reset and both; `make scan-sim` not run on the rebuild (passed in the run of 0fc258a) | rebuild of f40adad; run of 0fc258a |
+| make signoff in one session | under 5 h 30 min | **378 minutes** in the run of 0fc258a; in the rebuild of f40adad the slice's chain, its sign-off and the block's sign-off took 190, 45 and 56 minutes one after the other | Stage Wall Times, sections 5 and 7 |
 
 ## Closed and open
 
-Closed in the run of 0fc258a: the reset handshake (RTL fix, every listed
-run checks it), the block's archive input slew (electrical passes), the
-block's drc of the current grid, and every other check of both levels but
-those below.
+Closed in the rebuild of f40adad: the window's answer to a core reset (RTL
+fix and bench sweep), flat timing in both modes (the shift-mode hold misses
+of the run of 0fc258a pass with the input-port hold target and the 35 ps
+delay of the don't-touch archive inputs), and every check of both levels
+but those below.
 
-Open after that run. Flat timing keeps its row in `signoff/pending`; the
-rows for the slice's clocks and the block's levels were removed once a
-slice rebuilt with the fix below passed sign-off's clocks check:
+Open, each with its row in `signoff/pending`:
 
-- Slice clocks: one port register behind the raw-data clock gate at
-  +67.7 ps of the mean (limit 44.4 ps). The gate's registers turned late
-  inside the global-route stage, whose legalisations moved clock cells
-  and had their nets routed again. The stage now locks every clock cell,
-  and on the same tree the gate's registers end it at +25.1 ps instead of
-  +81.9 ps, and read +37.8 ps (mean) and +51.9 ps (latest) on the
-  extracted route instead of +85.5 and +99.0, before the final stage's
-  clock trim, after which every `clk` port register stands within 40 ps
-  of the mean at SS and FF (Slice Back End of the Frozen RTL, section 18).
-  `signoff run --only clocks,slack` on that slice passes both; the whole
-  sign-off has not been run on it.
-- Block levels: fails because the slice's sign-off failed; every other
-  block check passes.
-- Flat timing in shift mode: hold -1.2 ps (SS) and -3.4 ps (FF) at two
-  block input ports, which the block's own sign-off passes by a few ps.
-  The block's repair stage and hold trim now keep 12 ps of hold on
-  input-port paths (`TOP_PORT_HOLD`). A block rerouted with it from the
-  run's global route passed flat timing in all four sessions, worst hold
-  +0.5 ps at an archive input in shift mode (First Flat Timing Run,
-  section 10), so don't-touch archive inputs are now delayed to 35 ps
-  instead of 25; that change has not been run.
-- The run takes 378 minutes against 330: the slice's chain, its sign-off
-  and the block's sign-off (90 minutes, most of it drc) run one after the
-  other. The own checks now run beside the slice's sign-off and the
-  block's sign-off alone on 14 jobs (Stage Wall Times, section 6); not yet
-  measured. By that section's estimate the run still takes about 350
-  minutes. The slice's repair stage after the detailed route spends 46
-  minutes on its route even when it changes only 198 cells.
+- Slice clocks: `u_build.g_operand[4].operand_b[8]` is clocked 45.3 ps
+  after the mean at FF (limit 44.4 ps), the only one of 515 port registers
+  outside. The final stage's clock trim had already moved every buffer on
+  its branch to SLVT. Why the branch is late has not been traced.
+- Slice electrical: seven pins at up to 410 ps (limit 320 ps) on the net of
+  the `scan_mode` port buffer, a BUFx12 driving ten loads across the slice
+  through 44.8 fF of wire. The repair stage read no slew miss left before
+  its own route. A stronger driver or a buffer needs a route, so it was not
+  mended by a threshold-voltage change.
+- Block levels: fails because the slice's sign-off failed.
+- `make signoff` has not run end to end on the mended RTL. The run of
+  0fc258a took 378 minutes against 330. In the rebuild of f40adad the
+  slice's chain, its sign-off and the block's sign-off took 190, 45 and
+  56 minutes, about 290 in all (Stage Wall Times, section 7).
 
 ## Layout of the repository
 
