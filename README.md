@@ -79,7 +79,7 @@ before afe8f96.
 | SLVT share | at most 28% | slice 1.38%, block 1.29%, whole design 1.37% | same |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 0.56% VDD and 0.61% VSS, block 0.50% VDD and 0.53% VSS, sums 1.06% and 1.14% | same |
 | Port-register skew, block | 44.4 ps at the slice ports; archive stages within 30 ps of the mean | archive stages -21.2 to +26.7 ps at SS; sign-off's clocks check passes | same; block sign-off of the rebuild of f40adad |
-| Scan chains, reset | every chain shifts; no control output unknown | `make reset-sim` passes for each reset and both; `make scan-sim` not run on the rebuild (passed in the run of 0fc258a) | rebuild of f40adad; run of 0fc258a |
+| Scan chains, reset | every chain shifts; no control output unknown | `make scan-sim` passes (20 chains, 16,204 shift cycles, slice and block chains on the final netlists); `make reset-sim` passes for each reset and both | rebuild of f40adad |
 | make signoff in one session | under 5 h 30 min | **378 minutes** in the run of 0fc258a; in the rebuild of f40adad the slice's chain, its sign-off and the block's sign-off took 190, 45 and 56 minutes one after the other | Stage Wall Times, sections 5 and 7 |
 
 ## Closed and open
